@@ -1,0 +1,92 @@
+Design review
+=============
+
+The plan was read against the requirements for faults in ordinary operation, at limits, at errors and
+mode changes, and against its budgets. Each fault below was shown with a worked case, and the plan now
+carries the fix. The last column names the test or run that covers it, and what has not run yet is marked
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One path at delay 100 puts about half its energy at 99 and 101. Keeping the four strongest delays
+       kept 99, 100, 101 and a sidelobe, and cancellation left over half of the user's power in the
+       residual.
+     - serious
+     - The picker keeps only delays that no stronger kept neighbour rules out (Orangite-MUD
+       specification, Path picker).
+     - bench run ``neighbours``; model test of the residual power after cancellation
+   * - R2
+     - At delay 37 (r = 5) one signed term a row changed all eight samples, including 32 to 36 before the
+       path and 7,717 to 7,719 after it, and a weak user whose pilot overlapped them got a gain error of
+       several percent.
+     - serious
+     - Each sample gets add, subtract or nothing. The first r samples of a row take the previous group's
+       term.
+     - bench runs ``edges`` and ``backpressure`` (delays 0, 10, 37 and 255)
+   * - R3
+     - ``Re(conj(gain) * y)`` grows with the square of the amplitude. Across four users 18 dB apart one
+       fixed shift saturated the strongest user or rounded the weakest to 0 and +1 or -1.
+     - serious
+     - A shift per user from its own pilot sum, so that the pilot's soft value is 64 to 127. The decision
+       is the sign of the unrounded sum, and zero decides +1.
+     - bench runs ``workload`` (18 dB spread) and ``corner`` (exact-zero sum); model test of the pilot range
+   * - R4
+     - A core reset after 1,000 beats made the writer take beat 1,001 as beat 0, and every later frame
+       stayed 1,000 beats out of place.
+     - serious
+     - ``smp_first`` marks a frame's first beat. A load starts only at such a beat, and one in mid-load
+       restarts it and sets ``EVENTS.load_restart``.
+     - bench run ``reset_core`` (reset in mid-load, marker in mid-load)
+   * - R5
+     - With no idle state and the front end always holding a frame, every APB memory access got an error
+       or raced the writer on a single-port bank.
+     - serious
+     - An idle phase after reset and after a frame that ends with ``run`` clear. Memory windows are open
+       only in idle, judged in the core domain, and the scheduler never leaves idle during a memory access.
+     - bench run ``registers`` (busy, idle, access right after ``run`` is set)
+   * - R6
+     - A clock trunk driven from the west end differs by 0.8 to 1.8 ns between taps 3,050 um apart,
+       against a skew target of 0.6 ns.
+     - serious
+     - The clock is fed to the middle of the strip and branches as a balanced tree to eight taps.
+     - open: the skew script on the first clock-tree run
+   * - R7
+     - The combiner stepped the NCO per window of the path and the regenerator per memory row, so at
+       r = 7 seven of eight samples were rotated one step apart.
+     - minor
+     - Both step the phase once per 8-sample group of the path.
+     - bench run ``doppler`` (non-zero step, delay mod 8 = 7)
+   * - R8
+     - At base 0 in cycle 1 the rows are 1 (odd) and 2 (even). Rotating the even-odd pair by 0 gave lane 0
+       samples 16 to 23 instead of 8 to 15.
+     - minor
+     - The rows are ordered by which bank holds the lower row before the rotation, which in cycle c is by
+       (base + 8c) mod 16 in all.
+     - every bench run with symbols; the ``window`` path group at placement
+   * - R9
+     - At 6, 7 or 9 lanes a pass may need three rows, two in one bank, and the last pass reaches delays
+       of up to 260.
+     - minor
+     - A prefetch cycle, a lane valid flag, and lanes past 255 kept out of the picker.
+     - not applicable: the build is fixed at 8 lanes, where one row pair serves every pass
+   * - R10
+     - The window's farthest bit travels about 2 mm, not 1.2 mm.
+     - minor
+     - The plan states 2 mm. Timing still closes at an estimated 2.8 ns.
+     - the ``window`` path group's slack at placement; after routing open
+   * - S1
+     - Paths at delay 10 (amplitude 80) and 12 (amplitude 100) give energies of about 40,960, 46,080 and
+       51,200 at 10, 11 and 12. The first picker rule kept 10, let 11 replace it and 12 replace 11, and lost
+       the path at 10 even with free slots. With the amplitudes swapped both paths were kept.
+     - serious
+     - The picker keeps the four strongest delays of which no two are within one sample, chosen strongest
+       first, and decides each delay from its neighbours seven delays later.
+     - bench run ``neighbours``; model test that the streaming picker equals the plain definition

@@ -1,0 +1,57 @@
+Orangite-MUD integration notes
+==============================
+
+Orangite-MUD is delivered as one hard block, ``orangite_mud``, for the gateway modem chip. It sits in a
+strip between the receive front end to the south and the modem controller to the north. These notes give
+what the chip's floorplan, clock tree, power grid and timing need from the block. Figures that the flow
+has not produced yet are marked open.
+
+Pins
+----
+
+===================  ======  ==========================================================================
+group                edge    placement
+===================  ======  ==========================================================================
+``smp_*``            south   within x < 700 um, facing the front end's stream outputs
+``sym_*``, ``apb_*``  north   within x < 200 um, facing the modem controller
+``clk``, ``pclk``    west    middle of the west edge, the clock pins next to each other
+resets, scan         west    beside the clocks
+===================  ======  ==========================================================================
+
+Pins are on Metal3 (horizontal edges) and Metal2 or Metal4 (vertical edges), as the flow's pin
+placement script sets them. Signal routing of the block uses Metal1 to Metal5, so the chip may route over
+the block on TopMetal1 between the block's supply straps and freely on TopMetal2.
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock, 115 MHz, and ``pclk`` the APB clock, 50 MHz. The two are asynchronous, and every
+crossing inside the block is synchronized. The block's own clock tree starts at the ``clk`` pin and is
+balanced inside the block, so the chip's tree only needs to deliver the clock to the pin. In scan shift
+both clocks run at 25 MHz. ``rst_n`` and ``presetn`` are active low and asynchronous, and must stay low
+for at least 4 ``pclk`` and 4 ``clk`` periods (80 ns at the functional clocks).
+
+Interface timing
+----------------
+
+The budgets that the block meets at its pins, with clocks counted from the mean arrival at the block's
+registers:
+
+============================  ===========  ===========
+ports                         input delay  output delay
+============================  ===========  ===========
+``smp_valid``, ``smp_first``,  3.5 ns       3.5 ns
+``smp_data``, ``smp_ready``
+``sym_*``                     3.9 ns       3.9 ns
+``apb_*``                     10 ns        10 ns
+============================  ===========  ===========
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V at the slow corner). Its
+supply pins are its TopMetal1 straps, which run north to south across the strip. The chip is expected to
+feed them from TopMetal2 straps that run east to west and cross every TopMetal1 strap of the block. The
+block's static drop is held to 3% of the supply with feed points only where those straps cross. The strap
+pitch assumed for the chip's TopMetal2 grid is given with the power grid figures, which are open until the
+first full run.
