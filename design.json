@@ -41,7 +41,7 @@
   "model": "model/mud_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_search_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -90,3 +90,13 @@ open.
      - The picker keeps the four strongest delays of which no two are within one sample, chosen strongest
        first, and decides each delay from its neighbours seven delays later.
      - bench run ``neighbours``; model test that the streaming picker equals the plain definition
+   * - S2
+     - The search runs on the frame as loaded. A user 18 dB below the strongest sits at the level of the
+       strong user's cross-correlation sidelobes (31/255 of its peak), so its paths can rank below empty
+       delays. In the model's ``workload`` case user 4 at -18 dB loses its paths and 8 of its 14 decisions
+       are wrong in each frame, and in ``sixteen`` user 10's single path falls just below its fourth pick.
+     - serious
+     - None in this plan. The frame sequence searches every user before any cancellation. Searching each
+       user again on the residual before its combining passes would add about 2,100 cycles a user. The
+       soft symbols still match the model bit for bit, so the bench is not affected.
+     - open: listed as a weakness; the model's case summaries give the figures

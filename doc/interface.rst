@@ -126,8 +126,9 @@ asynchronously and released through a two-stage synchronizer in its own domain. 
 contents through either reset.
 
 Each reset must be held low for at least 4 ``pclk`` periods and 4 ``clk`` periods, which is 80 ns at the
-functional clocks and 160 ns in scan shift. That is long enough for the APB side to see a core reset
-through its synchronizer.
+functional clocks and 160 ns in scan shift. That is long enough for every synchronizer and both halves of
+the handshake to clear. The APB side also takes ``rst_n`` through a reset synchronizer of its own, so it
+knows at once when the core enters reset and two ``pclk`` cycles after it leaves.
 
 Resets meeting requests
 -----------------------
@@ -152,6 +153,8 @@ cycles                                                 access in the first ``pcl
 ``presetn`` rises, an access starts in the first       held with ``apb_ready`` low for a few cycles, then completes
 cycle                                                  normally
 both resets together                                   as both above; after release the block is idle
+both resets rise together, an access starts in the     held with ``apb_ready`` low for a few cycles, then completes
+first cycle                                            normally
 =====================================================  ==============================================================
 
 Requests meeting each other

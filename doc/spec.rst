@@ -125,7 +125,7 @@ derotated value:
 ``D_Q(c) = sat_12(round_14(T_Q * COS[i] - T_I * SIN[i]))``.
 
 The symbol sums are ``y(s) = sum over c = 64s .. 64s+63 of D(c)`` (18 bits). The pilot gives the path gain
-``g = sat_12(round_6(y(0)))``. Over the four paths, in path order, the combiner accumulates
+``g = round_6(y(0))``, which always fits 12 bits because ``|y(0)|`` is at most 64 x 2,048. Over the four paths, in path order, the combiner accumulates
 
 ``Z(s) = sum over p of ( g_I * y_I(s) + g_Q * y_Q(s) )`` for ``s`` = 0 to 14,
 

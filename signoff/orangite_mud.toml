@@ -32,5 +32,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after placement"
 
+# ready signals of the two streams, budgets from the interface specification
+[[timing.port]]
+name = "smp_ready"
+modes = ["func"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "sym_ready"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+
+# scan ports in the functional mode, where the chains are idle
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# every port in scan shift, a quarter of the 40 ns period from the tester's edge
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# drivers and loads of the neighbours
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [power]
 workload = "test=workload"

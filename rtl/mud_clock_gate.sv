@@ -1,0 +1,17 @@
+// Integrated clock gate of the kit, for every register group with an enable
+
+module mud_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK(clk),
+    .GATE(enable),
+    .SCE(test_enable),
+    .GCLK(gated_clock)
+  );
+
+endmodule

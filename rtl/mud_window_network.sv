@@ -1,0 +1,92 @@
+// Window network between the residual banks and the lanes. A capture loads one row of each bank into the read
+// registers against the macro data pins, together with the bank order and the rotation of the cycle. In the
+// next cycle the 16 samples are put in row order, rotated by the base delay, and window sample j goes to lanes
+// j-7 to j. The rotation is held one-hot, so that only a 2:1 mux and an 8-input AND-OR lie between the
+// registers and the lane input registers.
+
+module mud_window_network #(
+  parameter int LANES = 8
+) (
+  input  logic                    clk,
+  input  logic                    reset_n,
+  input  logic                    test_mode,
+  input  logic                    capture,
+  input  logic                    even_lower,
+  input  logic [2:0]              rotation,
+  input  logic [191:0]            even_read_data,
+  input  logic [191:0]            odd_read_data,
+  output logic [191:0]            read_even_q,
+  output logic [191:0]            read_odd_q,
+  output logic [(LANES+7)*24-1:0] window
+);
+
+  logic        select_clock;
+  logic        even_lower_q;
+  logic [7:0]  rotation_select_q;
+  logic [23:0] ordered [16];
+
+  // Read registers, gated per macro so that each gated clock stays within one macro's width
+  for (genvar column = 0; column < 3; column++) begin : gen_column
+    logic even_clock;
+    logic odd_clock;
+
+    mud_clock_gate u_even_gate (
+      .clk(clk),
+      .enable(capture),
+      .test_enable(test_mode),
+      .gated_clock(even_clock)
+    );
+
+    mud_clock_gate u_odd_gate (
+      .clk(clk),
+      .enable(capture),
+      .test_enable(test_mode),
+      .gated_clock(odd_clock)
+    );
+
+    always_ff @(posedge even_clock) begin
+      read_even_q[64*column +: 64] <= even_read_data[64*column +: 64];
+    end
+
+    always_ff @(posedge odd_clock) begin
+      read_odd_q[64*column +: 64] <= odd_read_data[64*column +: 64];
+    end
+  end
+
+  // Bank order and rotation of the captured rows
+  mud_clock_gate u_select_gate (
+    .clk(clk),
+    .enable(capture),
+    .test_enable(test_mode),
+    .gated_clock(select_clock)
+  );
+
+  always_ff @(posedge select_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      even_lower_q <= 1'b1;
+      rotation_select_q <= 8'b0000_0001;
+    end else begin
+      even_lower_q <= even_lower;
+      rotation_select_q <= 8'b0000_0001 << rotation;
+    end
+  end
+
+  // Row order
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      ordered[k] = even_lower_q ? read_even_q[24*k +: 24] : read_odd_q[24*k +: 24];
+      ordered[k + 8] = even_lower_q ? read_odd_q[24*k +: 24] : read_even_q[24*k +: 24];
+    end
+  end
+
+  // Rotation
+  always_comb begin
+    for (int j = 0; j < LANES + 7; j++) begin
+      window[24*j +: 24] = '0;
+      for (int r = 0; r < 8; r++) begin
+        window[24*j +: 24] = window[24*j +: 24] | (ordered[(j + r) % 16] & {24{rotation_select_q[r]}});
+      end
+    end
+  end
+
+endmodule
