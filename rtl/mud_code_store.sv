@@ -1,7 +1,7 @@
 // Code store: the code memory with its access port, and the code register of the user being processed. A load
 // reads the user's 16 words in ascending order and shifts each into the top of the code register, so that
 // word w ends in bits 16w+15:16w after the sixteenth. The four chips that the lanes use in a cycle are
-// selected from the code register and registered.
+// selected from the code register, and each lane registers them with its window.
 
 module mud_code_store (
   input  logic         clk,
@@ -18,6 +18,7 @@ module mud_code_store (
   output logic         load_done,
   input  logic [5:0]   chip_group,
   output logic [3:0]   chips,
+  output logic [3:0]   lane_chips,
   output logic [255:0] code_bits
 );
 
@@ -77,7 +78,9 @@ module mud_code_store (
 
   // Access and load share the macro port
   always_ff @(posedge clk) begin
-    assert (!(access_request && (load_start || load_active))) else $error("code store access during a load");
+    if (reset_n) begin
+      assert (!(access_request && (load_start || load_active))) else $error("code store access during a load");
+    end
   end
 
   // Macro pin registers
@@ -177,9 +180,12 @@ module mud_code_store (
     code_bits <= {read_data, code_bits[255:16]};
   end
 
-  // Chip broadcast
+  // Chip broadcast. The lanes take the select unregistered and load it into a register of their own, so that
+  // no single flip-flop drives the sign select of all eight lanes across the channel.
+  assign lane_chips = code_bits[4*chip_group +: 4];
+
   always_ff @(posedge clk) begin
-    chips <= code_bits[4*chip_group +: 4];
+    chips <= lane_chips;
   end
 
 endmodule

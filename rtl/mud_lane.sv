@@ -1,5 +1,5 @@
 // Correlator lane for one delay hypothesis. The lane input register takes the lane's 8 samples with their tags,
-// the chips of the next cycle set each sample's sign, and the adder tree sum is registered. The coherent
+// the chips that come with them set each sample's sign, and the adder tree sum is registered. The coherent
 // accumulator adds the 8 tree sums of a block in a single-cycle loop. At the end of each block its |I| + |Q|
 // is added to the pass energy, which is presented with a one-cycle pulse after the pass's last block.
 
@@ -38,6 +38,7 @@ module mud_lane (
 
   logic               window_valid_q;
   logic [191:0]       window_q;
+  logic [3:0]         chips_q;
   logic               window_block_first_q;
   logic               window_block_last_q;
   logic               window_pass_first_q;
@@ -46,6 +47,11 @@ module mud_lane (
   logic [7:0]         negate;
   logic signed [11:0] term_i [8];
   logic signed [11:0] term_q [8];
+  logic signed [12:0] pair_i [4];
+  logic signed [12:0] pair_q [4];
+  logic signed [13:0] quad_i [2];
+  logic signed [13:0] quad_q [2];
+  logic [3:0]         negate_count;
   logic signed [15:0] tree_sum_i;
   logic signed [15:0] tree_sum_q;
   logic               tree_block_first_q;
@@ -105,6 +111,7 @@ module mud_lane (
 
   always_ff @(posedge window_clock) begin
     window_q <= window;
+    chips_q <= chips;
     window_block_first_q <= block_first;
     window_block_last_q <= block_last;
     window_pass_first_q <= pass_first;
@@ -114,21 +121,29 @@ module mud_lane (
   // Code sign select
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      negate[k] = chips[k / 2];
+      negate[k] = chips_q[k / 2];
       term_i[k] = window_q[24*k + 12 +: 12] ^ {12{negate[k]}};
       term_q[k] = window_q[24*k +: 12] ^ {12{negate[k]}};
     end
   end
 
-  // Adder tree. A negated sample is its inversion plus one, and the ones enter the sum as single-bit terms,
-  // so that no sample needs a carry chain of its own.
+  // Adder tree. A negated sample is its inversion plus one. The eight ones are counted and added at the last
+  // level, and the tree is written out level by level so that synthesis keeps it balanced.
   always_comb begin
-    tree_sum_i = '0;
-    tree_sum_q = '0;
-    for (int k = 0; k < 8; k++) begin
-      tree_sum_i = tree_sum_i + 16'(term_i[k]) + 16'(negate[k]);
-      tree_sum_q = tree_sum_q + 16'(term_q[k]) + 16'(negate[k]);
+    for (int k = 0; k < 4; k++) begin
+      pair_i[k] = 13'(term_i[2*k]) + 13'(term_i[2*k + 1]);
+      pair_q[k] = 13'(term_q[2*k]) + 13'(term_q[2*k + 1]);
     end
+    for (int k = 0; k < 2; k++) begin
+      quad_i[k] = 14'(pair_i[2*k]) + 14'(pair_i[2*k + 1]);
+      quad_q[k] = 14'(pair_q[2*k]) + 14'(pair_q[2*k + 1]);
+    end
+    negate_count = '0;
+    for (int k = 0; k < 8; k++) begin
+      negate_count = negate_count + 4'(negate[k]);
+    end
+    tree_sum_i = 16'(quad_i[0]) + 16'(quad_i[1]) + 16'(negate_count);
+    tree_sum_q = 16'(quad_q[0]) + 16'(quad_q[1]) + 16'(negate_count);
   end
 
   mud_clock_gate u_tree_gate (

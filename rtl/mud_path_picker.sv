@@ -385,8 +385,14 @@ module mud_path_picker #(
     .gated_clock(order_clock)
   );
 
+  // Each entry is written by its own compare, because a variable part-select on the left lost every write
+  // but the first in one Yosys front end.
   always_ff @(posedge order_clock) begin
-    rank_order[4*rank_count[3:0] +: 4] <= best_user;
+    for (int position = 0; position < 16; position++) begin
+      if (rank_count[3:0] == 4'(position)) begin
+        rank_order[4*position +: 4] <= best_user;
+      end
+    end
   end
 
 endmodule

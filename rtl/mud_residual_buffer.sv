@@ -16,32 +16,34 @@ module mud_residual_buffer (
   output logic [191:0] odd_read_data
 );
 
-  logic even_enable_q;
-  logic even_write_q;
-  logic odd_enable_q;
-  logic odd_write_q;
-
-  // Enable and write follow the request every cycle, and each bank's pair serves its three macros
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      even_enable_q <= 1'b0;
-      even_write_q <= 1'b0;
-      odd_enable_q <= 1'b0;
-      odd_write_q <= 1'b0;
-    end else begin
-      even_enable_q <= even_enable;
-      even_write_q <= even_write;
-      odd_enable_q <= odd_enable;
-      odd_write_q <= odd_write;
-    end
-  end
-
-  // Address and write data hold between requests, in registers and clock gates of each macro at its pins
+  // Pin registers and clock gates of each macro
   for (genvar i = 0; i < 3; i++) begin : gen_even
+    logic        control_clock;
     logic        address_clock;
     logic        data_clock;
+    logic        enable_q;
+    logic        write_q;
     logic [8:0]  address_q;
     logic [63:0] write_data_q;
+
+    // Each macro has its own enable and write registers at its pins, because one pair for the bank drove pins
+    // 2.4 mm apart past their slew limit. The gate keeps the three copies apart in synthesis.
+    mud_clock_gate u_control_gate (
+      .clk(clk),
+      .enable(even_enable | enable_q),
+      .test_enable(test_mode),
+      .gated_clock(control_clock)
+    );
+
+    always_ff @(posedge control_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        enable_q <= 1'b0;
+        write_q <= 1'b0;
+      end else begin
+        enable_q <= even_enable;
+        write_q <= even_write;
+      end
+    end
 
     mud_clock_gate u_address_gate (
       .clk(clk),
@@ -67,8 +69,8 @@ module mud_residual_buffer (
 
     mud_sram_512x64 u_sram (
       .clk(clk),
-      .enable(even_enable_q),
-      .write(even_write_q),
+      .enable(enable_q),
+      .write(write_q),
       .address(address_q),
       .write_data(write_data_q),
       .read_data(even_read_data[64*i +: 64])
@@ -76,10 +78,32 @@ module mud_residual_buffer (
   end
 
   for (genvar i = 0; i < 3; i++) begin : gen_odd
+    logic        control_clock;
     logic        address_clock;
     logic        data_clock;
+    logic        enable_q;
+    logic        write_q;
     logic [8:0]  address_q;
     logic [63:0] write_data_q;
+
+    // Each macro has its own enable and write registers at its pins, because one pair for the bank drove pins
+    // 2.4 mm apart past their slew limit. The gate keeps the three copies apart in synthesis.
+    mud_clock_gate u_control_gate (
+      .clk(clk),
+      .enable(odd_enable | enable_q),
+      .test_enable(test_mode),
+      .gated_clock(control_clock)
+    );
+
+    always_ff @(posedge control_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        enable_q <= 1'b0;
+        write_q <= 1'b0;
+      end else begin
+        enable_q <= odd_enable;
+        write_q <= odd_write;
+      end
+    end
 
     mud_clock_gate u_address_gate (
       .clk(clk),
@@ -105,8 +129,8 @@ module mud_residual_buffer (
 
     mud_sram_512x64 u_sram (
       .clk(clk),
-      .enable(odd_enable_q),
-      .write(odd_write_q),
+      .enable(enable_q),
+      .write(write_q),
       .address(address_q),
       .write_data(write_data_q),
       .read_data(odd_read_data[64*i +: 64])

@@ -84,6 +84,7 @@ module orangite_mud #(
   logic                    pass_first;
   logic                    pass_last;
   logic [3:0]              chips;
+  logic [3:0]              lane_chips;
   logic [LANES-1:0][15:0]  tree_i;
   logic [LANES-1:0][15:0]  tree_q;
   logic [LANES-1:0]        tree_valid;
@@ -395,7 +396,7 @@ module orangite_mud #(
       .block_last(block_last),
       .pass_first(pass_first),
       .pass_last(pass_last),
-      .chips(chips),
+      .chips(lane_chips),
       .tree_i(tree_i[l]),
       .tree_q(tree_q[l]),
       .tree_valid(tree_valid[l]),
@@ -420,6 +421,7 @@ module orangite_mud #(
     .load_done(code_load_done),
     .chip_group(chip_group),
     .chips(chips),
+    .lane_chips(lane_chips),
     .code_bits(code_bits)
   );
 
