@@ -1,0 +1,105 @@
+# Orangite-MUD block build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+DESIGN_JSON ?= design.json
+BUILD := build/orangite_mud
+PYTHON := /usr/bin/python3
+RTL := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+YOSYS := yosys -q
+OPENROAD := openroad -exit -no_init
+export BUILD_DIR := $(BUILD)
+export DESIGN_JSON
+
+# Yosys's ABC can hang with a long TMPDIR.
+export TMPDIR := /tmp
+
+SETUP := flow/setup.tcl constraints/func.sdc
+
+.PHONY: synth floorplan scan pdn global_place resize detail_place placed reports picture place \
+	check-floorplan clean-flow test model-test bench-test early ci
+
+# Flow stages, one database each
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_1_floorplan.odb
+scan: $(BUILD)/2_2_scan.odb
+pdn: $(BUILD)/2_3_pdn.odb
+global_place: $(BUILD)/3_1_global_place.odb
+resize: $(BUILD)/3_2_resize.odb
+detail_place: $(BUILD)/3_3_detail_place.odb
+placed: $(BUILD)/3_place.odb
+
+# CI runs the flow through global placement (place) and the floorplan check, which adds the detailed placement
+place: global_place
+
+$(BUILD)/1_synth.v: flow/synth.tcl $(RTL) $(DESIGN_JSON)
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(YOSYS) -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl
+	grep -E 'cells$$|Chip area' $(BUILD)/reports/synth_stat.txt
+
+$(BUILD)/2_1_floorplan.odb: flow/floorplan.tcl $(SETUP) $(BUILD)/1_synth.v
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_1_floorplan.log
+
+$(BUILD)/2_2_scan.odb: flow/scan.tcl $(SETUP) $(BUILD)/2_1_floorplan.odb
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/logs/2_2_scan.log
+
+$(BUILD)/2_3_pdn.odb: flow/pdn.tcl $(SETUP) $(BUILD)/2_2_scan.odb
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/2_3_pdn.log
+
+$(BUILD)/3_1_global_place.odb: flow/global_place.tcl $(SETUP) $(BUILD)/2_3_pdn.odb
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/3_1_global_place.log
+
+$(BUILD)/3_2_resize.odb: flow/resize.tcl $(SETUP) $(BUILD)/3_1_global_place.odb
+	$(OPENROAD) flow/resize.tcl 2>&1 | tee $(BUILD)/logs/3_2_resize.log
+
+$(BUILD)/3_3_detail_place.odb: flow/detail_place.tcl $(SETUP) $(BUILD)/3_2_resize.odb
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/logs/3_3_detail_place.log
+
+$(BUILD)/3_place.odb: flow/repair_timing.tcl $(SETUP) $(BUILD)/3_3_detail_place.odb
+	$(OPENROAD) flow/repair_timing.tcl 2>&1 | tee $(BUILD)/logs/3_4_repair_timing.log
+
+# Reports of the placed block in both modes, and its picture
+reports: $(BUILD)/3_place.odb constraints/shift.sdc flow/report.tcl
+	MODE=func $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/report_func.log
+	MODE=shift $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/report_shift.log
+	grep -h '^Report' $(BUILD)/logs/report_func.log $(BUILD)/logs/report_shift.log
+
+# The README's picture is this one, reduced to 16 grey levels (ImageMagick).
+picture: doc/images/placed.png
+$(BUILD)/reports/placed.png: flow/picture.tcl $(BUILD)/3_place.odb
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
+	test -s $@
+doc/images/placed.png: $(BUILD)/reports/placed.png
+	mkdir -p doc/images
+	convert $< -colorspace Gray -colors 16 -define png:compression-level=9 $@
+
+# Floorplan targets held against the placed database
+check-floorplan: $(BUILD)/3_3_detail_place.odb
+	openroad -python -exit -no_init scripts/check_floorplan.py $(BUILD)/3_3_detail_place.odb 2>&1 | grep -v '^swig/python'
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# Tests
+SIGNOFF := signoff run signoff/orangite_mud.toml
+
+# Reference model, its cases and the generated NCO table
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests
+	$(PYTHON) scripts/gen_nco_table.py --check
+
+# Testbench on the RTL, with mutants
+bench-test:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
+
+# Constraints and taps on the placed database
+early: $(BUILD)/3_3_detail_place.odb
+	$(SIGNOFF) --early $(BUILD)/3_3_detail_place.odb
+
+test: model-test bench-test
+
+# What CI runs on every landing
+ci: test early check-floorplan
