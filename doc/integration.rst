@@ -9,17 +9,25 @@ has not produced yet are marked open.
 Pins
 ----
 
-===================  ======  ==========================================================================
-group                edge    placement
-===================  ======  ==========================================================================
-``smp_*``            south   within x < 700 um, facing the front end's stream outputs
-``sym_*``, ``apb_*``  north   within x < 200 um, facing the modem controller
-``clk``, ``pclk``    west    middle of the west edge, the clock pins next to each other
-resets, scan         west    beside the clocks
-===================  ======  ==========================================================================
+====================  =====  ==========================================================
+group                 edge   placement
+====================  =====  ==========================================================
+``smp_*``             south  within x < 700 um, facing the front end's stream outputs
+``sym_*``, ``apb_*``  north  within x < 200 um, facing the modem controller
+``clk``, ``pclk``     west   middle of the west edge, the clock pins next to each other
+resets, scan          west   beside the clocks
+====================  =====  ==========================================================
 
-Pins are on Metal3 (horizontal edges) and Metal2 or Metal4 (vertical edges), as the flow's pin
-placement script sets them. Signal routing of the block uses Metal1 to Metal5, so the chip may route over
+Pins on the north and south edges are on Metal2, and pins on the west edge on Metal3, each 0.2 um wide
+on the routing grid. In order along each edge:
+
+- south, from x = 10 um to 680 um: ``smp_ready``, ``smp_valid``, ``smp_first``, ``smp_data[0]`` to
+  ``smp_data[47]``;
+- north, within x < 196 um: the APB pins, then the ``sym_*`` pins;
+- west, from south to north: the scan inputs, ``scan_en``, ``test_mode``, ``presetn``, ``pclk``, ``clk``
+  at mid-height, ``rst_n``, then the scan outputs.
+
+Signal routing of the block uses Metal1 to Metal5, so the chip may route over
 the block on TopMetal1 between the block's supply straps and freely on TopMetal2.
 
 Clocks and resets
@@ -37,14 +45,27 @@ Interface timing
 The budgets that the block meets at its pins, with clocks counted from the mean arrival at the block's
 registers:
 
-============================  ===========  ===========
-ports                         input delay  output delay
-============================  ===========  ===========
-``smp_valid``, ``smp_first``,  3.5 ns       3.5 ns
-``smp_data``, ``smp_ready``
-``sym_*``                     3.9 ns       3.9 ns
-``apb_*``                     10 ns        10 ns
-============================  ===========  ===========
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+   * - ``smp_valid``, ``smp_first``, ``smp_data``
+     - 3.5 ns
+     -
+   * - ``smp_ready``
+     -
+     - 3.5 ns
+   * - ``sym_ready``
+     - 3.9 ns
+     -
+   * - ``sym_valid``, ``sym_data``, ``sym_user``, ``sym_index``
+     -
+     - 3.9 ns
+   * - ``apb_*``
+     - 10 ns
+     - 10 ns
 
 Power
 -----

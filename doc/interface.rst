@@ -7,36 +7,36 @@ arithmetic is in the Orangite-MUD specification, section Arithmetic.
 Ports
 -----
 
-===================  =====  =====  ====  =======  ======================================================
-port                 dir    width  side  clock    function
-===================  =====  =====  ====  =======  ======================================================
-``clk``              in     1      west           core clock, 115 MHz
-``pclk``             in     1      west           APB clock, 50 MHz, asynchronous to ``clk``
-``rst_n``            in     1      west  async    core reset, active low
-``presetn``          in     1      west  async    APB reset, active low
-``scan_en``          in     1      west           scan shift enable
-``test_mode``        in     1      west           enables every clock gate, bypasses reset synchronizers
-``scan_in``          in     9      west           scan chain inputs, chain 8 on ``pclk``
-``scan_out``         out    9      west           scan chain outputs, low in the RTL
-``smp_valid``        in     1      south  clk     a beat is offered
-``smp_first``        in     1      south  clk     the beat is the first of a frame
-``smp_data``         in     48     south  clk     two samples, bits 23:0 the earlier one
-``smp_ready``        out    1      south  clk     the block takes the beat
-``sym_valid``        out    1      north  clk     a soft symbol is offered
-``sym_data``         out    8      north  clk     soft symbol, two's complement
-``sym_user``         out    4      north  clk     user number
-``sym_index``        out    4      north  clk     symbol number 0 to 14, 0 is the pilot
-``sym_ready``        in     1      north  clk     the controller takes the symbol
-``apb_addr``         in     12     north  pclk    APB3 byte address
-``apb_sel``          in     1      north  pclk    PSEL
-``apb_enable``       in     1      north  pclk    PENABLE
-``apb_write``        in     1      north  pclk    PWRITE
-``apb_wdata``        in     32     north  pclk    PWDATA
-``apb_rdata``        out    32     north  pclk    PRDATA
-``apb_ready``        out    1      north  pclk    PREADY
-``apb_slverr``       out    1      north  pclk    PSLVERR
-``apb_irq``          out    1      north  pclk    frame-done interrupt, active high level
-===================  =====  =====  ====  =======  ======================================================
+==============  ===  =====  =====  =====  ======================================================
+port            dir  width  side   clock  function
+==============  ===  =====  =====  =====  ======================================================
+``clk``         in   1      west          core clock, 115 MHz
+``pclk``        in   1      west          APB clock, 50 MHz, asynchronous to ``clk``
+``rst_n``       in   1      west   async  core reset, active low
+``presetn``     in   1      west   async  APB reset, active low
+``scan_en``     in   1      west          scan shift enable
+``test_mode``   in   1      west          enables every clock gate, bypasses reset synchronizers
+``scan_in``     in   9      west          scan chain inputs, chain 8 on ``pclk``
+``scan_out``    out  9      west          scan chain outputs, low in the RTL
+``smp_valid``   in   1      south  clk    a beat is offered
+``smp_first``   in   1      south  clk    the beat is the first of a frame
+``smp_data``    in   48     south  clk    two samples, bits 23:0 the earlier one
+``smp_ready``   out  1      south  clk    the block takes the beat
+``sym_valid``   out  1      north  clk    a soft symbol is offered
+``sym_data``    out  8      north  clk    soft symbol, two's complement
+``sym_user``    out  4      north  clk    user number
+``sym_index``   out  4      north  clk    symbol number 0 to 14, 0 is the pilot
+``sym_ready``   in   1      north  clk    the controller takes the symbol
+``apb_addr``    in   12     north  pclk   APB3 byte address
+``apb_sel``     in   1      north  pclk   PSEL
+``apb_enable``  in   1      north  pclk   PENABLE
+``apb_write``   in   1      north  pclk   PWRITE
+``apb_wdata``   in   32     north  pclk   PWDATA
+``apb_rdata``   out  32     north  pclk   PRDATA
+``apb_ready``   out  1      north  pclk   PREADY
+``apb_slverr``  out  1      north  pclk   PSLVERR
+``apb_irq``     out  1      north  pclk   frame-done interrupt, active high level
+==============  ===  =====  =====  =====  ======================================================
 
 Port budgets (mode ``func``): the sample stream has 3.5 ns of input delay, and ``smp_ready`` is given 3.5
 ns of output delay to the front end. The soft-symbol outputs have 3.9 ns of output delay, and
@@ -80,23 +80,23 @@ Addresses are byte addresses. Bits 1:0 of ``apb_addr`` are ignored, and an addre
 register completes with ``apb_slverr`` and no effect. Reserved bits read as 0 and ignore writes. All
 registers are reset by ``rst_n`` only.
 
-==========  ================  ====  =========  =============================================================
-address     register          type  reset      fields
-==========  ================  ====  =========  =============================================================
-0x000       ``CTRL``          RW    0          bit 0 ``run``, bit 1 ``irq_enable``
-0x004       ``USER_MASK``     RW    0          bits 15:0, bit ``u`` searches and detects user ``u``
-0x008       ``STATUS``        RO    0          bit 0 ``busy`` (not idle), bits 6:4 phase (0 idle, 1 load,
+========  =================  ====  ==========  =============================================================
+address   register           type  reset       fields
+========  =================  ====  ==========  =============================================================
+0x000     ``CTRL``           RW    0           bit 0 ``run``, bit 1 ``irq_enable``
+0x004     ``USER_MASK``      RW    0           bits 15:0, bit ``u`` searches and detects user ``u``
+0x008     ``STATUS``         RO    0           bit 0 ``busy`` (not idle), bits 6:4 phase (0 idle, 1 load,
                                                2 search, 3 rank, 4 detect, 5 done)
-0x00C       ``EVENTS``        W1C   0          bit 0 ``frame_done``, bit 1 ``load_restart``
-0x010       ``FRAME_COUNT``   RO    0          bits 15:0, frames completed, wraps
-0x014       ``FRAME_CYCLES``  RO    0          bits 23:0, cycles of the last frame
-0x018       ``SEARCH_CYCLES`` RO    0          bits 15:0, largest ``search_cycles`` of the last frame
-0x01C       ``ID``            RO    0x4D550008 bits 7:0 the lane count
-0x040+4u    ``DOPPLER[u]``    RW    0          bits 15:0, Doppler step of user ``u`` (``u`` = 0 to 15)
-0x400+4w    ``CODE[w]``       RW    x          bits 15:0, code word ``w`` (0 to 255), idle only
-0x800+8w    ``ESTIMATE[w]``   RW    x          bits 31:0 of channel-estimate word ``w`` (0 to 63), idle only
-0x804+8w    ``ESTIMATE[w]``   RW    x          bits 63:32 of channel-estimate word ``w``, idle only
-==========  ================  ====  =========  =============================================================
+0x00C     ``EVENTS``         W1C   0           bit 0 ``frame_done``, bit 1 ``load_restart``
+0x010     ``FRAME_COUNT``    RO    0           bits 15:0, frames completed, wraps
+0x014     ``FRAME_CYCLES``   RO    0           bits 23:0, cycles of the last frame
+0x018     ``SEARCH_CYCLES``  RO    0           bits 15:0, largest ``search_cycles`` of the last frame
+0x01C     ``ID``             RO    0x4D550008  bits 7:0 the lane count
+0x040+4u  ``DOPPLER[u]``     RW    0           bits 15:0, Doppler step of user ``u`` (``u`` = 0 to 15)
+0x400+4w  ``CODE[w]``        RW    x           bits 15:0, code word ``w`` (0 to 255), idle only
+0x800+8w  ``ESTIMATE[w]``    RW    x           bits 31:0 of channel-estimate word ``w`` (0 to 63), idle only
+0x804+8w  ``ESTIMATE[w]``    RW    x           bits 63:32 of channel-estimate word ``w``, idle only
+========  =================  ====  ==========  =============================================================
 
 ``FRAME_CYCLES`` counts from the cycle in which the load takes its ``smp_first`` beat to the cycle in which
 ``frame_done`` is set. ``SEARCH_CYCLES`` is, over the searched users, the largest number of cycles from a

@@ -214,7 +214,11 @@ gated off. The combiner takes lane 0's tree sum each cycle.
 
 The build is fixed at 8 lanes (``LANES = 8``). With 8 lanes and search bases at multiples of 8, one row
 pair covers every lane, because the rotation needs ``r + LANES + 7 <= 16`` samples. Another lane count
-would need a third row and a prefetch cycle at some passes, and is not built.
+would need a third row and a prefetch cycle at some passes, and is not built. The trial synthesis gave
+44,030 cells at 8 lanes, of which a lane is about 2,090, so 6 or 7 lanes would come nearer the planned
+31,000 cells (about 39,900 and 42,000, estimated from the lane's count and not synthesized). They would
+need 43 or 37 passes, 2,752 or 2,368 cycles a user, against the search-time limit of 2,080. Only 8 or 9
+lanes meet that limit, and 8 is the smaller.
 
 Pipeline and timing budget
 --------------------------
@@ -309,8 +313,12 @@ south and the modem controller to the north. The die has no room for a squarer b
 The planned cell area is 0.6 mm2 (31,000 cells). The macros add 0.98 mm2: six banks of 150,102 um2,
 28,127 um2 for the codes and 50,489 um2 for the channel estimates. At 46% starting utilization, counted as
 standard-cell area after synthesis plus macro area over core area, the core is
-(0.6 + 0.98) / 0.46 = 3.43 mm2, which a 3,470 by 990 um core gives at a ratio of 3.5. The trial synthesis
-recomputes the cell area, and the outline is fixed at RTL freeze.
+(0.6 + 0.98) / 0.46 = 3.43 mm2, which a 3,470 by 990 um core gives at a ratio of 3.5.
+
+The trial synthesis gave 44,030 cells, of which 42,217 remain once synthesis buffers are removed at the
+floorplan, with 0.734 mm2 of cell area. The core is therefore (0.734 + 0.979) / 0.46 = 3.72 mm2, or 3,608.6
+by 1,031.9 um at a ratio of 3.5, and the die adds about 10 um on each side for the pins (3,628.8 by 1,054.6 um).
+The floorplan script derives both from the synthesized netlist, and the outline is fixed at RTL freeze.
 
 ::
 

@@ -1,0 +1,18 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at the slow corner (1.08 V, 125 C) with both
+corners' Liberty loaded, placement parasitics and ideal clocks, so hold is before any hold repair. Area is
+OpenROAD's design area (cells and macros). Overflow and DRC are open until the block is routed.
+
+======  ==========  ========  ========  ========  ========  =====  ============  ==========================
+run     stage       WNS (ns)  TNS (ns)  hold WNS  overflow  DRC    area (mm2)    record
+======  ==========  ========  ========  ========  ========  =====  ============  ==========================
+p1      placed      -0.939    -28.68    -0.728    not run   --     1.887         p1_chip_broadcast.rst
+p2      placed      -0.113    -0.798    -0.721    not run   --     1.874         p1_chip_broadcast.rst
+p3      placed      -0.141    -0.301    -0.722    not run   --     1.859         p3_adder_tree.rst
+b1      bench       --        --        --        --        --     --            b1_rank_order.rst
+======  ==========  ========  ========  ========  ========  =====  ============  ==========================
+
+All three placements ran the same flow (make reports) on 8 threads in about 9 minutes, with a core of
+3,608.6 by 1,031.9 um at 46.0% utilization at the floorplan.

@@ -1,0 +1,71 @@
+# Orangite-MUD
+
+Orangite-MUD is the multiuser spread-spectrum detector of the underwater acoustic gateway modem. It takes a
+frame of 8,192 complex samples from the receive front end, searches up to 16 users' Gold codes over 256
+delays with eight correlator lanes, keeps four paths per user, and detects the users strongest first,
+subtracting each one's regenerated signal before the next (successive interference cancellation). It is
+one flat block in IHP SG13G2 with eight SRAM macros, clocked at 115 MHz, with an APB3 register interface on
+its own 50 MHz clock.
+
+![Placed block, 3,629 x 1,055 um](doc/images/placed.png)
+
+The picture is the placed database of run `p3` (make picture). The residual banks lie in the east, the even
+bank on the south edge and the odd bank on the north edge, with the lanes in the channel between them. The
+west flank holds the control, the combiner, the regenerator, the code memory (south) and the channel
+estimates (north).
+
+**Status: not signed off.** The RTL, the reference model and the testbench are complete, and the block is
+placed at full size. The clock tree, routing, GDS and the full `signoff` run have not been done yet, so
+every layout, deck and post-route timing check is open (signoff/pending).
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | setup WNS -0.141 ns, TNS -0.30 ns at placement, ideal clocks | `p3` |
+| window path group | met with no exception | +3.29 ns at placement | `p3` |
+| hold, slow and fast | met | -0.72 ns at placement, ideal clocks, before hold repair | `p3` |
+| search time, 8 lanes | at most 2,080 cycles | 2,076 cycles (`FIGURE search_cycles`) | bench `workload` |
+| frame time, 4 users | about 46,000 cycles | 43,967 cycles (`FIGURE frame_cycles`) | bench `workload` |
+| soft symbols | bit-exact with the model on a two-frame run with 4 users | all 12 bench runs pass | signoff `bench` |
+| mutants | 26 of 30, and 14 of 20 in control logic | passed, 7 survivors being answered | signoff `mutants` |
+| placed cells | about 31,000 (locked ceiling 62,000) | 48,937 placed, 44,030 after synthesis | `p3` |
+| starting utilization | 46% | 46.0% at floorplan, 50% placed | `p3` |
+| residual read-modify-write | at most 6 cycles, odd | 5 cycles by construction, RTL assertion on the hazard | RTL |
+| clock skew | 0.6 ns along the long axis | open, no clock tree yet | |
+| static IR drop | 3% per rail | open | |
+| routing, DRC, LVS | clean | open | |
+
+## Building and testing
+
+The tools are those installed on the machine: Yosys with read_slang, OpenROAD, Verilator 5, KLayout, and
+the sign-off command `signoff`, which is the project's sign-off and which the project needs but does not
+contain. The IHP SG13G2 kit is read from `$PDK_ROOT`. Python scripts run under `/usr/bin/python3` with
+numpy and pytest from Debian.
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the model's tests (tests/test_model.py), `signoff run signoff/orangite_mud.toml --only
+lock,design,bench,mutants`, the flow through detailed placement (every stage stops on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run
+--early` on the placed database, and the floorplan check (scripts/check_floorplan.py).
+
+Other targets: `make placed` and `make reports` for the placed block and its timing in both modes,
+`make picture`, and `/usr/bin/python3 model/gen_cases.py` to rewrite the test cases.
+
+## Contents
+
+| folder | what it holds |
+|---|---|
+| rtl/ | the SystemVerilog RTL, one module per file |
+| tb/ | the self-checking testbench |
+| model/ | the bit-exact Python reference model and the case generator |
+| tests/ | the model's tests, and the generated cases in tests/cases/ |
+| constraints/ | SDC for the modes `func` and `shift` |
+| flow/ | Yosys and OpenROAD scripts, one a stage |
+| scripts/ | own checks and generators |
+| signoff/ | the sign-off configuration, the locked limits and the open items |
+| doc/ | specification, interface, design review and integration notes |
+| runs/ | the table of runs and a record of each run that decided something |
