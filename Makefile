@@ -20,7 +20,7 @@ export TMPDIR := /tmp
 SETUP := flow/setup.tcl constraints/func.sdc
 
 .PHONY: synth floorplan scan pdn global_place resize detail_place placed reports picture place \
-	check-floorplan clean-flow test model-test bench-test early ci
+	check-floorplan clean-flow test model-test four-state bench-test early ci
 
 # Flow stages, one database each
 synth: $(BUILD)/1_synth.v
@@ -99,7 +99,11 @@ bench-test:
 early: $(BUILD)/3_3_detail_place.odb
 	$(SIGNOFF) --early $(BUILD)/3_3_detail_place.odb
 
-test: model-test bench-test
+# No control output unknown after reset, in a four-state simulation
+four-state:
+	bash scripts/four_state.sh
+
+test: model-test four-state bench-test
 
 # What CI runs on every landing
 ci: test early check-floorplan
