@@ -13,6 +13,7 @@ p2      placed      -0.113    -0.798    -0.721    not run   --     1.874        
 p3      placed      -0.141    -0.301    -0.722    not run   --     1.859         p3_adder_tree.rst
 b1      bench       --        --        --        --        --     --            b1_rank_order.rst
 c1      check       --        --        --        --        --     --            c1_four_state.rst
+c2      check       --        --        --        --        --     --            c2_flow_checks.rst
 ======  ==========  ========  ========  ========  ========  =====  ============  ==========================
 
 All three placements ran the same flow (make reports) on 8 threads in about 9 minutes, with a core of
