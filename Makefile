@@ -91,9 +91,9 @@ model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 	$(PYTHON) scripts/gen_nco_table.py --check
 
-# Testbench on the RTL, with mutants
+# Testbench on the RTL, with coverage and mutants
 bench-test:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Constraints and taps on the placed database
 early: $(BUILD)/3_3_detail_place.odb
