@@ -48,7 +48,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests (tests/test_model.py), `signoff run signoff/orangite_mud.toml --only
+It runs the model's tests (tests/test_model.py), the four-state simulation of the control outputs after
+reset (scripts/four_state.sh), `signoff run signoff/orangite_mud.toml --only
 lock,design,bench,coverage,mutants`, the flow through detailed placement (every stage stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and the floorplan check (scripts/check_floorplan.py).
