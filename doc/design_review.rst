@@ -22,7 +22,8 @@ open.
      - serious
      - The picker keeps only delays that no stronger kept neighbour rules out (Orangite-MUD
        specification, Path picker).
-     - bench run ``neighbours``; model test of the residual power after cancellation
+     - bench run ``neighbours`` (both frames, the second with paths at 31, 95 and 159); model test of the
+       residual power after cancellation
    * - R2
      - At delay 37 (r = 5) one signed term a row changed all eight samples, including 32 to 36 before the
        path and 7,717 to 7,719 after it, and a weak user whose pilot overlapped them got a gain error of

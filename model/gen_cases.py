@@ -219,6 +219,17 @@ def cases():
         ])]))
 
     table.append(Case(
+        name="pass_edges",
+        purpose="One path per user at delays 31, 95 and 159, the last delay of a search pass, so that the "
+                "neighbour that the picker must drop starts the next pass (32, 96 and 160).",
+        user_mask=(1 << 1) | (1 << 8) | (1 << 13),
+        frames=[Frame(seed=801, noise=2.0, transmitters=[
+            Transmitter(13, [SignalPath(31, 300, 40)]),
+            Transmitter(8, [SignalPath(95, 220, -110)]),
+            Transmitter(1, [SignalPath(159, 160, 170)]),
+        ])]))
+
+    table.append(Case(
         name="doppler",
         purpose="Doppler steps on paths whose delay is 7 mod 8 (135, 71 and 63).",
         user_mask=(1 << 3) | (1 << 8),

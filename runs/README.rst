@@ -14,6 +14,7 @@ p3      placed      -0.141    -0.301    -0.722    not run   --     1.859        
 b1      bench       --        --        --        --        --     --            b1_rank_order.rst
 c1      check       --        --        --        --        --     --            c1_four_state.rst
 c2      check       --        --        --        --        --     --            c2_flow_checks.rst
+b2      bench       --        --        --        --        --     --            b2_survivors.rst
 ======  ==========  ========  ========  ========  ========  =====  ============  ==========================
 
 All three placements ran the same flow (make reports) on 8 threads in about 9 minutes, with a core of

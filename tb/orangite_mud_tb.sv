@@ -1127,13 +1127,13 @@ module orangite_mud_tb;
     expect_register_values("registers after other writes", 32'h0000_A5A5, 1);
   endtask
 
-  task automatic test_case(string name, int gap, int stall, int junk_beats);
+  task automatic test_case(string name, int gap, int stall, int junk_beats, int frame_count = 1);
     load_case(name, 1);
     program_codes();
     program_registers();
     gap_percent = gap;
     stall_percent = stall;
-    run_one_frame(1, junk_beats, 1);
+    run_one_frame(frame_count, junk_beats, 1);
   endtask
 
   // After rst_n alone: idle, run clear, registers at reset, memories kept.
@@ -1338,6 +1338,71 @@ module orangite_mud_tb;
       end
     end
     expect_reset_values("after rst_n during APB writes");
+
+    code_access_after_search_reset();
+  endtask
+
+  // rst_n early in the search phase, then a CODE write or read starting 1 to 4 pclk cycles after rst_n rises.
+  // The whole code memory is read back at the end, because an access served at another word shows only there.
+  task automatic code_access_after_search_reset();
+    logic [15:0] code_image [256];
+    logic [15:0] value;
+    int loads;
+    int target;
+    int cycles;
+    int served;
+    bit write;
+
+    activity = "writing every CODE word";
+    for (int w = 0; w < 256; w++) begin
+      code_image[w] = case_mask[w / 16] ? case_codes[w] : code_pattern(w);
+      write_register(CODE_ADDRESS + 12'(4 * w), {16'h0, code_image[w]});
+    end
+
+    served = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      program_registers();
+      loads = last_beat_cycles.size();
+      segment_queue.push_back(segment_t'{0, 0, BEATS - 1});
+      start_run(1);
+      activity = $sformatf("waiting for the end of load %0d", trial);
+      cycles = 0;
+      while (last_beat_cycles.size() == loads) begin
+        @(posedge clk_tick);
+        cycles++;
+        if (cycles > 2 * BEATS) begin
+          fail("the load did not end");
+          return;
+        end
+      end
+
+      // rst_n 4 to 18 cycles into the search
+      wait_clk(4 + 2 * trial);
+      pulse_core_reset(reset_length);
+      wait_pclk(1 + trial / 2);
+      activity = $sformatf("CODE access %0d pclk cycles after rst_n rises in the search phase", 1 + trial / 2);
+      write = trial % 2 == 0;
+      target = 16 * spare_user + trial;
+      value = ~code_image[target];
+      apb_access(write, CODE_ADDRESS + 12'(4 * target), {16'h0, value}, 1);
+      if (apb_abandoned) begin
+        fail($sformatf("CODE %s of word %0d was abandoned", write ? "write" : "read", target));
+      end
+      if (!apb_error) begin
+        served++;
+        if (write) begin
+          code_image[target] = value;
+        end else if (apb_read_data !== {16'h0, code_image[target]}) begin
+          fail($sformatf("CODE word %0d reads 0x%08h, expected 0x%04h", target, apb_read_data, code_image[target]));
+        end
+      end
+    end
+
+    activity = "reading every CODE word after accesses right after rst_n";
+    for (int w = 0; w < 256; w++) begin
+      expect_register(CODE_ADDRESS + 12'(4 * w), {16'h0, code_image[w]}, "CODE word after accesses right after rst_n");
+    end
+    $display("%0d of 8 CODE accesses right after rst_n in the search phase were served", served);
   endtask
 
   task automatic test_reset_apb();
@@ -1635,6 +1700,8 @@ module orangite_mud_tb;
     case (test_name)
       "workload": watchdog = 1.6e6;
       "sixteen": watchdog = 3.0e6;
+      "neighbours": watchdog = 1.6e6;
+      "reset_core": watchdog = 2.0e6;
       default: watchdog = 1.0e6;
     endcase
     $display("run %s: clk period %0.3f ns, pclk period %0.3f ns, minimum reset %0.3f ns", test_name, clk_period,
@@ -1669,7 +1736,10 @@ module orangite_mud_tb;
       "single": test_case("single", 0, 0, 0);
       "sixteen": test_case("sixteen", 0, 0, 0);
       "edges": test_case("edges", 0, 0, 0);
-      "neighbours": test_case("neighbours", 0, 0, 0);
+      "neighbours": begin
+        test_case("neighbours", 0, 0, 0);
+        test_case("pass_edges", 0, 0, 0, 2);
+      end
       "doppler": test_case("doppler", 0, 0, 0);
       "corner": test_case("corner", 0, 0, 0);
       "reset_core": test_reset_core();

@@ -118,6 +118,19 @@ def test_picker_drops_neighbours_of_one_path():
     assert model.pick_paths_streaming(profile)[:2] == [100, 140]
 
 
+def test_picker_drops_neighbours_at_every_delay():
+    for peak in range(model.DELAYS):
+        profile = [100 + (delay * 37) % 50 for delay in range(model.DELAYS)]
+        profile[peak] = 50000
+        for neighbour in (peak - 1, peak + 1):
+            if 0 <= neighbour < model.DELAYS:
+                profile[neighbour] = 25000
+        paths = model.pick_paths_streaming(profile)
+        assert paths == model.pick_paths_plain(profile), peak
+        assert paths[0] == peak
+        assert peak - 1 not in paths and peak + 1 not in paths
+
+
 # Review cases
 
 def test_neighbours_keep_both_paths():
@@ -125,6 +138,17 @@ def test_neighbours_keep_both_paths():
     for user in (7, 11):
         assert {10, 12} <= set(result.users[user].paths)
     assert result.order[0] == 2
+
+
+def test_pass_edges_drop_the_next_delay():
+    result = frame_result("pass_edges")
+    for user in (1, 8, 13):
+        delay = sent_delays("pass_edges", user)[0]
+        assert delay % 8 == 7
+        paths = result.users[user].paths
+        assert paths[0] == delay
+        assert delay - 1 not in paths and delay + 1 not in paths
+    assert sent_delays("pass_edges", 13) == [31]
 
 
 def test_one_path_user_is_cancelled():
