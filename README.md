@@ -29,7 +29,7 @@ every layout, deck and post-route timing check is open (signoff/pending).
 | frame time, 4 users | about 46,000 cycles | 43,967 cycles (`FIGURE frame_cycles`) | bench `workload` |
 | soft symbols | bit-exact with the model on a two-frame run with 4 users | all 12 bench runs pass | signoff `bench` |
 | coverage | 90% of lines and branches | 100% of lines and branches | signoff `coverage` |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 17 of 20 caught, 7 survivors | signoff `mutants` |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 18 of 20 caught; the 5 survivors change nothing at the ports (runs/b2_survivors.rst) | signoff `mutants` |
 | placed cells | about 31,000 (locked ceiling 62,000) | 48,937 placed, 44,030 after synthesis | `p3` |
 | starting utilization | 46% | 46.0% at floorplan, 50% placed | `p3` |
 | residual read-modify-write | at most 6 cycles, odd | 5 cycles by construction, RTL assertion on the hazard | RTL |
