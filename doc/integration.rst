@@ -71,8 +71,14 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V at the slow corner). Its
-supply pins are its TopMetal1 straps, which run north to south across the strip. The chip is expected to
-feed them from TopMetal2 straps that run east to west and cross every TopMetal1 strap of the block. The
-block's static drop is held to 3% of the supply with feed points only where those straps cross. The strap
-pitch assumed for the chip's TopMetal2 grid is given with the power grid figures, which are open until the
-first full run.
+supply pins are its TopMetal1 straps, 4 um wide, which run north to south across the strip. There are 48
+of each net, a ``VDD`` and ``VSS`` pair every 75.6 um. Below them, Metal5 straps run along the strip every
+37.8 um, and each SRAM has its own Metal5 grid over its Metal4 supply pins. The block puts nothing on
+TopMetal2.
+
+The chip is expected to feed the block from TopMetal2 straps that run east to west and cross every
+TopMetal1 strap. The sign-off of the static drop assumes one ``VDD`` strap every 200 um from y = 110 um
+and one ``VSS`` strap every 200 um from y = 210 um (block coordinates), and feeds the grid only at those
+240 crossings of each net (scripts/power_sources.py). A chip grid with a wider pitch needs the drop
+rechecked. The block's limit is 3% of the supply, so the chip's own drop from its pads to the block must
+be budgeted on top of it.

@@ -1,5 +1,5 @@
 # Orangite-MUD, one flat level
-include = "signoff/orangite_mud.limits.toml"
+include = ["signoff/orangite_mud.limits.toml", "signoff/orangite_mud.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -63,5 +63,3 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-[power]
-workload = "test=workload"
