@@ -37,13 +37,14 @@ proc share_ties {master port} {
         lappend ordered {*}[expr {$band % 2 ? [lreverse $row] : $row}]
     }
 
-    # Each output port tied here gets a cell of its own at its pin.
+    # Each output port tied here gets a cell of its own at its pin. A net never takes its cell's name, since the
+# written netlist would then declare one identifier twice.
     set library_master [[ord::get_db] findMaster $master]
     set count 0
     foreach output $outputs {
         set name ${master}_shared_$count
         set tie [odb::dbInst_create $block $library_master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         [$tie findITerm $port] connect $net
         $output connect $net
         set pin [lindex [[lindex [$output getBPins] 0] getBoxes] 0]
@@ -58,7 +59,7 @@ proc share_ties {master port} {
         if {$group == 8 || abs($x - $first_x) + abs($y - $first_y) > 50 * $micron} {
             set name ${master}_shared_$count
             set tie [odb::dbInst_create $block $library_master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             [$tie findITerm $port] connect $net
             $tie setLocation $x $y
             $tie setPlacementStatus PLACED

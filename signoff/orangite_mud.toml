@@ -17,6 +17,35 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are 32-bit words, so the two low bits of the APB byte address are ignored, as the register map says"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through mud_reset_sync in each domain that uses them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in scan shift test_mode takes both resets straight from the pins, and the tester holds them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.acknowledge", "u_apb.irq_level"]
+reason = "the APB handshake's request and acknowledge, and the interrupt level, each through mud_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_word", "u_apb.hold_write", "u_apb.hold_wdata", "u_apb.core_rdata", "u_apb.core_error"]
+reason = "address, write data, read data and error are held while the synchronized request or acknowledge qualifies them"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
