@@ -3,7 +3,8 @@ Runs
 
 Every run that decided something, newest last. Timing is at the slow corner (1.08 V, 125 C) with both
 corners' Liberty loaded, placement parasitics and ideal clocks, so hold is before any hold repair. Area is
-OpenROAD's design area (cells and macros). Overflow and DRC are open until the block is routed.
+OpenROAD's design area (cells and macros), or the die area where so marked. Overflow is global routing's,
+and DRC counts the detailed router's own markers until a KLayout deck has run.
 
 ======  ==========  ========  ========  ========  ========  =====  ============  ==========================
 run     stage       WNS (ns)  TNS (ns)  hold WNS  overflow  DRC    area (mm2)    record
@@ -15,6 +16,7 @@ b1      bench       --        --        --        --        --     --           
 c1      check       --        --        --        --        --     --            c1_four_state.rst
 c2      check       --        --        --        --        --     --            c2_flow_checks.rst
 b2      bench       --        --        --        --        --     --            b2_survivors.rst
+r0      routed      -0.682    -11.04    -0.138    0         0      3.827 (die)   r0_first_routed.rst
 ======  ==========  ========  ========  ========  ========  =====  ============  ==========================
 
 All three placements ran the same flow (make reports) on 8 threads in about 9 minutes, with a core of
