@@ -20,7 +20,7 @@ export TMPDIR := /tmp
 SETUP := flow/setup.tcl constraints/func.sdc
 
 .PHONY: synth floorplan scan pdn global_place resize detail_place placed reports picture place \
-	check-floorplan clean-flow test model-test four-state bench-test early ci
+	check-floorplan clean-flow test model-test four-state bench-test early ci power-sources
 
 # Flow stages, one database each
 synth: $(BUILD)/1_synth.v
@@ -83,6 +83,10 @@ check-floorplan: $(BUILD)/3_3_detail_place.odb
 clean-flow:
 	rm -rf $(BUILD)
 
+# Static-drop feed points for sign-off, where the chip's TopMetal2 straps cross the block's TopMetal1 straps
+power-sources: $(BUILD)/2_3_pdn.odb
+	openroad -python -exit -no_init scripts/power_sources.py $< 2>&1 | grep '^power_sources'
+
 # Tests
 SIGNOFF := signoff run signoff/orangite_mud.toml
 
@@ -107,3 +111,73 @@ test: model-test four-state bench-test
 
 # What CI runs on every landing
 ci: test early check-floorplan
+
+# Back end from the placed block: scan chains, clock trees, routing, fill and GDS
+.PHONY: scan_stitch cts global_route route final gds routed check-scan clock-skew backend
+
+scan_stitch: $(BUILD)/4_1_scan_stitch.odb
+cts: $(BUILD)/4_cts.odb
+global_route: $(BUILD)/5_1_global_route.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+routed: gds
+
+$(BUILD)/4_1_scan_stitch.odb: flow/4_1_scan_stitch.tcl $(SETUP) $(BUILD)/3_place.odb
+	$(OPENROAD) flow/4_1_scan_stitch.tcl 2>&1 | tee $(BUILD)/logs/4_1_scan_stitch.log
+
+$(BUILD)/4_cts.odb: flow/4_2_cts.tcl $(SETUP) $(BUILD)/4_1_scan_stitch.odb
+	$(OPENROAD) flow/4_2_cts.tcl 2>&1 | tee $(BUILD)/logs/4_2_cts.log
+
+$(BUILD)/5_1_global_route.odb: flow/5_1_global_route.tcl $(SETUP) $(BUILD)/4_cts.odb
+	$(OPENROAD) flow/5_1_global_route.tcl 2>&1 | tee $(BUILD)/logs/5_1_global_route.log
+
+$(BUILD)/5_route.odb: flow/5_2_route.tcl $(SETUP) $(BUILD)/5_1_global_route.odb
+	$(OPENROAD) flow/5_2_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
+
+$(BUILD)/5_3_antenna.odb: flow/5_3_antenna.tcl $(SETUP) $(BUILD)/5_route.odb
+	$(OPENROAD) flow/5_3_antenna.tcl 2>&1 | tee $(BUILD)/logs/5_3_antenna.log
+
+$(BUILD)/6_final.odb: flow/6_1_final.tcl $(SETUP) $(BUILD)/5_3_antenna.odb
+	$(OPENROAD) flow/6_1_final.tcl 2>&1 | tee $(BUILD)/logs/6_1_final.log
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+	test -s $@
+
+$(BUILD)/6_final.gds: flow/6_2_gds.py $(BUILD)/6_final.def
+	klayout -b -r flow/6_2_gds.py -rd def_file=$(BUILD)/6_final.def -rd out_file=$@ 2>&1 | tee $(BUILD)/logs/6_2_gds.log
+
+# Scan shift through every chain of the final netlist
+check-scan: $(BUILD)/6_final.v
+	$(PYTHON) scripts/check_scan.py $<
+
+# Skew and insertion delay of clk at the slow and fast corners
+CLOCK_DATABASE ?= $(BUILD)/6_final.odb
+clock-skew: $(CLOCK_DATABASE)
+	CORNER=slow DATABASE=$< $(OPENROAD) scripts/clock_skew.tcl 2>&1 | tee $(BUILD)/logs/clock_skew_slow.log
+	CORNER=fast DATABASE=$< $(OPENROAD) scripts/clock_skew.tcl 2>&1 | tee $(BUILD)/logs/clock_skew_fast.log
+
+backend: gds check-scan clock-skew
+
+# Hand-off views from the routed block: GDS, LEF, netlist, SDC, and Liberty and SPEF at each corner, the
+# timing models each written in a session with one corner loaded
+VIEWS := $(BUILD)/views
+.PHONY: views
+views: $(VIEWS)/orangite_mud_slow.lib $(VIEWS)/orangite_mud_fast.lib $(VIEWS)/orangite_mud.gds
+
+$(VIEWS)/orangite_mud_slow.lib: flow/7_views.tcl constraints/func.sdc $(BUILD)/6_final.odb
+	CORNER=slow $(OPENROAD) flow/7_views.tcl 2>&1 | tee $(BUILD)/logs/7_views_slow.log
+	test -s $@
+
+$(VIEWS)/orangite_mud_fast.lib: flow/7_views.tcl constraints/func.sdc $(BUILD)/6_final.odb
+	CORNER=fast $(OPENROAD) flow/7_views.tcl 2>&1 | tee $(BUILD)/logs/7_views_fast.log
+	test -s $@
+
+$(VIEWS)/orangite_mud.gds: $(BUILD)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# Full sign-off from a clean checkout: every stage to GDS, the views, the sign-off command and the own checks
+.PHONY: signoff
+signoff: gds views check-scan clock-skew four-state
+	$(SIGNOFF)

@@ -27,7 +27,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing model is written without the driving cells, which its user's own drivers replace.
+if {![info exists ::views_without_drivers]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -1,0 +1,38 @@
+# Fill cells, supplies and the final database, DEF and netlist, then timing on extracted parasitics
+set start $::env(BUILD_DIR)/5_3_antenna.odb
+set ::clock_tree_built 1
+source flow/setup.tcl
+
+# Slack by corner
+proc report_slack {label} {
+    foreach scene {slow fast} {
+        puts [format "Timing %s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label $scene \
+            [sta::worst_slack -scene $scene -max] [sta::total_negative_slack -scene $scene -max] \
+            [sta::worst_slack -scene $scene -min] [sta::total_negative_slack -scene $scene -min]]
+    }
+}
+
+# Fill
+# Plain fill cells only, because the kit's decap cells break its Metal1 spacing rule (M1.b).
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_supplies
+
+# Views
+# They are written ahead of extraction, which drops the router's patches from the database.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# Timing on extracted wires, one nominal extraction for both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+report_slack "after routing"
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
+    > $build/reports/final_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $build/reports/final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.txt
+report_design_area
+puts [format "Stage 6_final: %d s" [expr {[clock seconds] - $stage_start}]]
