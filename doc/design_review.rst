@@ -58,7 +58,7 @@ open.
        against a skew target of 0.6 ns.
      - serious
      - The clock is fed to the middle of the strip and branches as a balanced tree to eight taps.
-     - open: the skew script on the first clock-tree run
+     - scripts/clock_skew.tcl: 0.627 ns at slow and 0.212 ns at fast after routing (run r1), so open
    * - R7
      - The combiner stepped the NCO per window of the path and the regenerator per memory row, so at
        r = 7 seven of eight samples were rotated one step apart.
@@ -82,7 +82,8 @@ open.
      - The window's farthest bit travels about 2 mm, not 1.2 mm.
      - minor
      - The plan states 2 mm. Timing still closes at an estimated 2.8 ns.
-     - the ``window`` path group's slack at placement; after routing open
+     - the ``window`` path group: +3.29 ns at placement (run p3), missed after routing (run r1) through
+       the fan-out of its select registers, so open
    * - S1
      - Paths at delay 10 (amplitude 80) and 12 (amplitude 100) give energies of about 40,960, 46,080 and
        51,200 at 10, 11 and 12. The first picker rule kept 10, let 11 replace it and 12 replace 11, and lost

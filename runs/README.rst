@@ -17,6 +17,7 @@ c1      check       --        --        --        --        --     --           
 c2      check       --        --        --        --        --     --            c2_flow_checks.rst
 b2      bench       --        --        --        --        --     --            b2_survivors.rst
 r0      routed      -0.682    -11.04    -0.138    0         0      3.827 (die)   r0_first_routed.rst
+r1      signoff     -0.682    -11.04    -0.138    0         0      3.827 (die)   r1_first_full.rst
 ======  ==========  ========  ========  ========  ========  =====  ============  ==========================
 
 All three placements ran the same flow (make reports) on 8 threads in about 9 minutes, with a core of

@@ -14,28 +14,32 @@ bank on the south edge and the odd bank on the north edge, with the lanes in the
 west flank holds the control, the combiner, the regenerator, the code memory (south) and the channel
 estimates (north).
 
-**Status: not signed off.** The RTL, the reference model and the testbench are complete, and the block is
-placed at full size. The clock tree, routing, GDS and the full `signoff` run have not been done yet, so
-every layout, deck and post-route timing check is open (signoff/pending).
+**Status: not signed off.** The block is built at full size from RTL to a routed, filled GDS (run `r1`),
+and the whole `signoff` run on it passes the function, logic, placement, routing, antenna, grid, power and
+constraint checks. Setup and hold timing, slew and capacitance, clock-pin slew, the VDD drop and the skew
+target are still missed, and signoff/pending gives each figure. The RTL is not frozen yet.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | setup WNS -0.141 ns, TNS -0.30 ns at placement, ideal clocks | `p3` |
-| window path group | met with no exception | +3.29 ns at placement | `p3` |
-| hold, slow and fast | met | -0.72 ns at placement, ideal clocks, before hold repair | `p3` |
+| core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | setup WNS -0.682 ns, 40 endpoints | `r1` sign-off |
+| window path group | met with no exception | missed after routing, the select registers' fan-out (+3.29 ns at placement, `p3`) | `r1` |
+| hold, slow and fast | met | -0.138 ns at slow, -0.055 ns at fast, residual macros' data-in pins | `r1` sign-off |
+| clock skew | 0.6 ns along the long axis | 0.627 ns at slow, 0.212 ns at fast | `r1`, scripts/clock_skew.tcl |
+| static IR drop | 3% per rail | VDD 5.85% at one spot (average 0.4 mV), VSS within | `r1` sign-off |
+| routing | Metal1 to Metal5, clean | no overflow, no router marker, no antenna, nothing on TopMetal2 | `r1` |
+| scan | 9 chains, none mixing clocks | 8 clk chains of 880 flops, 1 pclk chain of 87; shift check passes | `r1`, scripts/check_scan.py |
+| equivalence | final netlist equal to synthesis and RTL | passes (equiv, rtl) | `r1` sign-off |
 | search time, 8 lanes | at most 2,080 cycles | 2,076 cycles (`FIGURE search_cycles`) | bench `workload` |
 | frame time, 4 users | about 46,000 cycles | 43,967 cycles (`FIGURE frame_cycles`) | bench `workload` |
-| soft symbols | bit-exact with the model on a two-frame run with 4 users | all 12 bench runs pass | signoff `bench` |
+| soft symbols | bit-exact with the model on a two-frame run with 4 users | all 12 bench runs pass, on RTL and on both netlists | `r1` sign-off |
 | coverage | 90% of lines and branches | 100% of lines and branches | signoff `coverage` |
-| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 18 of 20 caught; the 5 survivors change nothing at the ports (runs/b2_survivors.rst) | signoff `mutants` |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 18 of 20; the 5 survivors change nothing at the ports (runs/b2_survivors.rst) | signoff `mutants` |
 | placed cells | about 31,000 (locked ceiling 62,000) | 48,937 placed, 44,030 after synthesis | `p3` |
-| starting utilization | 46% | 46.0% at floorplan, 50% placed | `p3` |
+| starting utilization | 46% | 46.0% at floorplan, 54% with the tree, repair and fill cells counted | `p3`, `r1` |
 | residual read-modify-write | at most 6 cycles, odd | 5 cycles by construction, RTL assertion on the hazard | RTL |
-| clock skew | 0.6 ns along the long axis | open, no clock tree yet | |
-| static IR drop | 3% per rail | open | |
-| routing, DRC, LVS | clean | open | |
+| control outputs after reset | never unknown | no unknown value in 262 checks | scripts/four_state.sh |
 
 ## Building and testing
 
@@ -55,7 +59,10 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected 
 --early` on the placed database, and the floorplan check (scripts/check_floorplan.py).
 
 Other targets: `make placed` and `make reports` for the placed block and its timing in both modes,
-`make picture`, and `/usr/bin/python3 model/gen_cases.py` to rewrite the test cases.
+`make gds` for the routed and filled block, `make views` for the hand-off views (GDS, LEF, netlist, SDC,
+and Liberty and SPEF at the slow and fast corners), `make signoff` for the whole sign-off with the own
+checks (scan shift, skew, four-state), `make picture`, and `/usr/bin/python3 model/gen_cases.py` to
+rewrite the test cases.
 
 ## Contents
 
