@@ -18,7 +18,10 @@ fill and GDS          3 min       GDS reads back with top cell orangite_mud, 3,6
 
 Sign-off passed: lock, design, bench, coverage (100% of lines and branches), mutants, gatesim (synthesis
 and final netlists, three random starts and all ones), size, equiv, rtl, structure, crossings, placement,
-macros, grid, routing, antenna, power, parasitics, corners, sdc, constrained and exceptions. Failing:
+macros, grid, routing, antenna, power, parasitics, corners, sdc, constrained, exceptions and lvs (every
+pin of every instance on its net, the kit's SRAMs as black boxes). The DRC deck ran in six parts on the
+3.8 mm2 die and had not finished when the session ended, 25 minutes in; the two parts that had finished
+found no marker. Failing:
 
 ::
 
