@@ -20,8 +20,8 @@ Sign-off passed: lock, design, bench, coverage (100% of lines and branches), mut
 and final netlists, three random starts and all ones), size, equiv, rtl, structure, crossings, placement,
 macros, grid, routing, antenna, power, parasitics, corners, sdc, constrained, exceptions and lvs (every
 pin of every instance on its net, the kit's SRAMs as black boxes). The DRC deck ran in six parts on the
-3.8 mm2 die and had not finished when the session ended, 25 minutes in; the two parts that had finished
-found no marker. Failing:
+3.8 mm2 die and had not finished when the session ended, 31 minutes in; the three parts that had
+finished found no marker. Failing:
 
 ::
 

@@ -29,7 +29,7 @@ target are still missed, and signoff/pending gives each figure. The RTL is not f
 | clock skew | 0.6 ns along the long axis | 0.627 ns at slow, 0.212 ns at fast | `r1`, scripts/clock_skew.tcl |
 | static IR drop | 3% per rail | VDD 5.85% at one spot (average 0.4 mV), VSS within | `r1` sign-off |
 | routing | Metal1 to Metal5, clean | no overflow, no router marker, no antenna, nothing on TopMetal2 | `r1` |
-| DRC and LVS | clean, no waiver | LVS passes; the DRC deck did not finish in the session (2 of 6 parts, no marker) | `r1` sign-off |
+| DRC and LVS | clean, no waiver | LVS passes; the DRC deck did not finish in the session (3 of 6 parts, no marker) | `r1` sign-off |
 | scan | 9 chains, none mixing clocks | 8 clk chains of 880 flops, 1 pclk chain of 87; shift check passes | `r1`, scripts/check_scan.py |
 | equivalence | final netlist equal to synthesis and RTL | passes (equiv, rtl) | `r1` sign-off |
 | search time, 8 lanes | at most 2,080 cycles | 2,076 cycles (`FIGURE search_cycles`) | bench `workload` |
