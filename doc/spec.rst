@@ -246,7 +246,10 @@ skew budget. Addresses and write data leave from registers at the pins and have 
 
 Window-network paths run from the read registers through the bank order and rotation muxes to the lane
 input registers in one cycle. They meet setup with no exception and are reported as the path group
-``window``. The farthest window bit travels about 2 mm, from the west bank's first data pin to the far
+``window``. The bank order and the rotation are registered in copies, one bank-order register for each pair
+of row positions ``k`` and ``k + 8`` and one one-hot rotation register for each window sample, so that a
+select bit drives 48 mux inputs or 24 AND inputs. A single pair of select registers drove about 360 each,
+and its buffer tree missed setup by 0.68 ns after routing (run r1). The farthest window bit travels about 2 mm, from the west bank's first data pin to the far
 lane. The coherent accumulate is one 20-bit add in a single-cycle loop.
 
 Residual read-modify-write

@@ -27,6 +27,11 @@ read_slang --top $top --keep-hierarchy --ignore-assertions {*}$include_args {*}[
 setattr -unset init
 hierarchy -check -top $top
 
+# Registers that the RTL marks (* keep *) are copies for fan-out, so their flops keep the attribute and are never
+# merged into one.
+yosys proc
+setattr -set keep 1 a:keep %ci1 a:keep %d t:*dff* %i
+
 # Generic synthesis, with the hierarchy kept so that every flop can be named after its own module's signal
 synth -top $top -noabc -extra-map +/choices/kogge-stone.v
 setattr -set keep 1 t:sg13g2_slgcp_1 t:RM_IHPSG13_*

@@ -3,6 +3,12 @@
 // next cycle the 16 samples are put in row order, rotated by the base delay, and window sample j goes to lanes
 // j-7 to j. The rotation is held one-hot, so that only a 2:1 mux and an 8-input AND-OR lie between the
 // registers and the lane input registers.
+//
+// The bank order and the rotation are registered in copies: one bank-order register for each pair of row
+// positions k and k + 8 (48 mux selects), and one rotation register for each window sample (24 AND inputs a
+// bit). A single pair drove about 360 mux inputs over the strip, and its buffer tree missed setup by 0.68 ns
+// and the slew limit after routing (sign-off run r1). The copies carry the keep attribute, which synthesis
+// holds on their flops, so that they are not merged back into one.
 
 module mud_window_network #(
   parameter int LANES = 8
@@ -21,8 +27,6 @@ module mud_window_network #(
 );
 
   logic        select_clock;
-  logic        even_lower_q;
-  logic [7:0]  rotation_select_q;
   logic [23:0] ordered [16];
 
   // Read registers, gated per macro so that each gated clock stays within one macro's width
@@ -53,7 +57,7 @@ module mud_window_network #(
     end
   end
 
-  // Bank order and rotation of the captured rows
+  // Bank order and rotation of the captured rows, in copies
   mud_clock_gate u_select_gate (
     .clk(clk),
     .enable(capture),
@@ -61,27 +65,35 @@ module mud_window_network #(
     .gated_clock(select_clock)
   );
 
-  always_ff @(posedge select_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      even_lower_q <= 1'b1;
-      rotation_select_q <= 8'b0000_0001;
-    end else begin
-      even_lower_q <= even_lower;
-      rotation_select_q <= 8'b0000_0001 << rotation;
+  // Row order: copy k selects row positions k and k + 8
+  for (genvar k = 0; k < 8; k++) begin : gen_order
+    (* keep *) logic even_lower_q;
+
+    always_ff @(posedge select_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        even_lower_q <= 1'b1;
+      end else begin
+        even_lower_q <= even_lower;
+      end
     end
+
+    assign ordered[k] = even_lower_q ? read_even_q[24*k +: 24] : read_odd_q[24*k +: 24];
+    assign ordered[k + 8] = even_lower_q ? read_odd_q[24*k +: 24] : read_even_q[24*k +: 24];
   end
 
-  // Row order
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      ordered[k] = even_lower_q ? read_even_q[24*k +: 24] : read_odd_q[24*k +: 24];
-      ordered[k + 8] = even_lower_q ? read_odd_q[24*k +: 24] : read_even_q[24*k +: 24];
-    end
-  end
+  // Rotation: copy j selects window sample j
+  for (genvar j = 0; j < LANES + 7; j++) begin : gen_sample
+    (* keep *) logic [7:0] rotation_select_q;
 
-  // Rotation
-  always_comb begin
-    for (int j = 0; j < LANES + 7; j++) begin
+    always_ff @(posedge select_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        rotation_select_q <= 8'b0000_0001;
+      end else begin
+        rotation_select_q <= 8'b0000_0001 << rotation;
+      end
+    end
+
+    always_comb begin
       window[24*j +: 24] = '0;
       for (int r = 0; r < 8; r++) begin
         window[24*j +: 24] = window[24*j +: 24] | (ordered[(j + r) % 16] & {24{rotation_select_q[r]}});
