@@ -22,18 +22,23 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline at the starting utilization, a 3.5 to 1 strip
-set utilization 0.46
-set aspect 3.5
+# Outline
+# The outline was frozen with the RTL: 46% utilization for the frozen RTL's synthesis, at a ratio of 3.5. A
+# netlist that moves the utilization by more than half a point stops the stage, since the outline no longer fits.
+set target_utilization 0.46
+set core_width 3607.68
+set core_height 1035.72
 foreach library [[ord::get_db] getLibs] {
     set site [$library findSite CoreSite]
     if {$site ne "NULL"} break
 }
 set site_width [expr {[$site getWidth] / double($micron)}]
 set row_height [expr {[$site getHeight] / double($micron)}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($utilization - $target_utilization) > 0.005} {
+    error [format "Floorplan: the netlist gives %.1f%% in the frozen outline, against %.0f%%" \
+        [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+}
 
 # The die leaves 21 sites and 3 rows around the core for the pin escapes.
 set margin_x [expr {21 * $site_width}]
@@ -120,9 +125,25 @@ puts [format "Floorplan: residual banks from x = %.2f um, west flank %.2f um wid
     [expr {double($bank_x) / $micron}] [expr {double($flank_x - $core_lx) / $micron}]]
 
 # Halos
-# No row lies within 20 um of a macro, so no cell is placed there.
+# No row lies within 20 um of a macro, so no cell is placed there. Toward the core, each halo ends 1.5 um short
+# of a row edge, so that the rail on that edge keeps room for its via stacks to the TopMetal1 straps: where the
+# halo ended 0.1 to 0.3 um from the rail, pdngen left the rail without vias along the whole bank. A halo box is
+# held in the macro's own orientation with its corners sorted, so it is made alike above and below; the side
+# away from the core faces the core's edge, where no row lies.
+set row_dbu [expr {round($row_height * $micron)}]
+set rail_room [expr {round(1.5 * $micron)}]
 foreach inst [concat $even $odd $codes $estimates] {
-    odb::dbBox_create $inst $halo $halo $halo $halo
+    set box [$inst getBBox]
+    if {[$box yMin] == $core_ly} {
+        set edge [expr {[$box yMax] + $halo + $rail_room}]
+        set row_edge [expr {$core_ly + (($edge - $core_ly + $row_dbu - 1) / $row_dbu) * $row_dbu}]
+        set across [expr {$row_edge - $rail_room - [$box yMax]}]
+    } else {
+        set edge [expr {[$box yMin] - $halo - $rail_room}]
+        set row_edge [expr {$core_ly + (($edge - $core_ly) / $row_dbu) * $row_dbu}]
+        set across [expr {[$box yMin] - $row_edge - $rail_room}]
+    }
+    odb::dbBox_create $inst $halo $across $halo $across
 }
 cut_rows
 

@@ -37,6 +37,98 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Every point of a rail where rows lie reaches a via stack within one strap pitch. In one outline, pdngen put no
+# via on the top rail below the odd bank over 2.4 mm, which sign-off's drop analysis found as a 5.8% VDD spot.
+proc check_rails {limit} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set limit [expr {round($limit * $micron)}]
+
+    # Stretches of each rail height that rows use, from the rows' edges
+    set stretches {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        foreach y [list [$box yMin] [$box yMax]] {
+            dict lappend stretches $y [list [$box xMin] [$box xMax]]
+        }
+    }
+
+    set failed {}
+    set count 0
+    foreach name {VDD VSS} {
+        set rails {}
+        set vias {}
+        foreach wire [[$block findNet $name] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    if {[[$via getBottomLayer] getName] eq "Metal1"} {
+                        lappend vias [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                    }
+                } elseif {[[$box getTechLayer] getName] eq "Metal1"} {
+                    lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        foreach rail $rails {
+            lassign $rail x0 y0 x1 y1
+            set centre [expr {($y0 + $y1) / 2}]
+            if {![dict exists $stretches $centre]} continue
+            set xs {}
+            foreach via $vias {
+                lassign $via x y
+                if {$y >= $y0 && $y <= $y1 && $x >= $x0 && $x <= $x1} {
+                    lappend xs $x
+                }
+            }
+            set xs [lsort -integer $xs]
+            foreach stretch [dict get $stretches $centre] {
+                lassign $stretch from to
+                set from [expr {max($from, $x0)}]
+                set to [expr {min($to, $x1)}]
+                if {$to <= $from} continue
+                incr count
+                # The farthest point of the stretch from any via on the rail: an end, or a midpoint between vias
+                set points [list $from $to]
+                set previous ""
+                foreach x $xs {
+                    if {$previous ne ""} {
+                        set middle [expr {($previous + $x) / 2}]
+                        if {$middle > $from && $middle < $to} {
+                            lappend points $middle
+                        }
+                    }
+                    set previous $x
+                }
+                set worst 0
+                foreach point $points {
+                    set nearest 1e12
+                    foreach x $xs {
+                        set nearest [expr {min($nearest, abs($x - $point))}]
+                    }
+                    set worst [expr {max($worst, $nearest)}]
+                }
+                if {$worst > $limit} {
+                    lappend failed [format "%s rail at y = %.2f um, rows from x = %.2f to %.2f um, %.1f um from a via" \
+                        $name [expr {double($centre) / $micron}] [expr {double($from) / $micron}] \
+                        [expr {double($to) / $micron}] [expr {$worst / double($micron)}]]
+                }
+            }
+        }
+    }
+    if {$count == 0} {
+        error "check_rails: no rail along a row found"
+    }
+    if {[llength $failed]} {
+        error "check_rails: [llength $failed] of $count rail stretches lie too far from a via stack: [lrange $failed 0 4]"
+    }
+    puts "check_rails: $count rail stretches along rows, each point within [expr {double($limit) / $micron}] um of a via stack"
+}
+check_rails 75.6
+
 check_supplies
 check_macros
 check_constraints

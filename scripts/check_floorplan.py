@@ -51,7 +51,7 @@ core = block.getCoreArea()
 die = block.getDieArea()
 
 # Flow settings
-target = float(setting("flow/floorplan.tcl", r"^set utilization ([\d.]+)") or 0)
+target = float(setting("flow/floorplan.tcl", r"^set target_utilization ([\d.]+)") or 0)
 halo_um = float(setting("flow/floorplan.tcl", r"^set halo \[expr \{(\d+) \* \$micron\}\]") or 0)
 layers = setting("flow/setup.tcl", r"^\s*set_routing_layers -signal (\S+)")
 if layers is not None and layers != "Metal1-Metal5":
