@@ -30,6 +30,15 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 
+# Clock fan-out
+# The cluster limit binds only the leaves: on a gated clock whose sinks lie within one buffer distance, the tree
+# builder left the root buffer driving all 16 or 32 cluster buffers. Each such buffer is split into copies on the
+# same input and at its place (flow/clock_split.tcl), so that no level is added and the gate's output wire stays
+# short.
+source flow/clock_split.tcl
+puts "Clock fan-out: [split_clock_fanout 8] buffers added"
+global_connect
+
 # Constraints again on the built tree, so that port budgets count from the clocks' mean arrival
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
@@ -52,6 +61,7 @@ global_connect
 estimate_parasitics -placement
 report_slack "after repair"
 
+check_clock_fanout 8
 check_macros
 check_supplies
 check_constraints
