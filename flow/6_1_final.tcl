@@ -1,5 +1,5 @@
 # Fill cells, supplies and the final database, DEF and netlist, then timing on extracted parasitics
-set start $::env(BUILD_DIR)/5_3_antenna.odb
+set start $::env(BUILD_DIR)/5_4_eco.odb
 set ::clock_tree_built 1
 source flow/setup.tcl
 
@@ -25,10 +25,11 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
 
-# Timing on extracted wires, one nominal extraction for both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+# Timing on extracted wires, as sign-off extracts, each corner with its own capacitance scale. Read once without
+# a corner, the SPEF left the slow corner with 0.40 ns more slack on the worst path of run r1.
+extract_corners $build/6_final
+read_spef -corner slow $build/6_final_slow.spef
+read_spef -corner fast $build/6_final_fast.spef
 report_slack "after routing"
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \
     > $build/reports/final_setup.txt

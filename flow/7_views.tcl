@@ -13,20 +13,22 @@ set_thread_count 8
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+source flow/extraction.tcl
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach macro $macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
 }
 read_db $build/6_final.odb
 
-# Parasitics of the routed block, at the corner's RC
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/orangite_mud_$corner.spef
+# Parasitics of the routed block, at the corner's capacitance scale
+extract_corners $views/extract_$corner
+file rename -force $views/extract_${corner}_$corner.spef $views/orangite_mud_$corner.spef
+file delete {*}[glob $views/extract_${corner}*.spef]
+read_spef $views/orangite_mud_$corner.spef
 
 # The functional constraints without driving cells, since the chip's own drivers come with the model's user
 set ::clock_tree_built 1

@@ -8,16 +8,19 @@ set stage_start [clock seconds]
 
 # Physical views
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+source flow/extraction.tcl
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach macro $macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 
 # Slow and fast corners
-# The SRAM views are characterized at -55 C for the fast corner, against -40 C for the cells.
+# The cells' timing views are the platform's, which sign-off reads too. The kit's own revision of them is slower:
+# on the worst path of run r1 it gave 0.26 ns less slack. The SRAM views are the kit's, characterized at -55 C
+# for the fast corner, against -40 C for the cells.
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach macro $macros {
     read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
     read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib

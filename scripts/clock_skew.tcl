@@ -11,11 +11,12 @@ set_thread_count 4
 set liberty [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_liberty [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+source flow/extraction.tcl
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach macro $macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$liberty.lib
+read_liberty $platform/lib/sg13g2_stdcell_$liberty.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_liberty.lib
 }
@@ -33,10 +34,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set spef [file rootname $database]_clock_$corner.spef
-    write_spef $spef
-    read_spef $spef
+    set stem [file rootname $database]_skew_$corner
+    extract_corners $stem
+    read_spef ${stem}_$corner.spef
 } else {
     estimate_parasitics -placement
 }
@@ -57,6 +57,7 @@ set latest -1e9
 set earliest 1e9
 set earliest_early 1e9
 set total 0.0
+set arrivals {}
 foreach pin $sinks {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
@@ -73,11 +74,25 @@ foreach pin $sinks {
     }
     set earliest_early [expr {min($earliest_early, $early)}]
     set total [expr {$total + $late}]
+    lappend arrivals [list $late [get_full_name $pin]]
 }
 set skew [expr {$latest - $earliest}]
 puts [format "clock_skew %s: %d sinks of clk, insertion delay %.3f to %.3f ns, mean %.3f ns" \
     $corner [llength $sinks] $earliest $latest [expr {$total / [llength $sinks]}]]
 puts [format "clock_skew %s: earliest %s, latest %s" $corner $earliest_pin $latest_pin]
+# The spread by 50 ps steps, and the sinks at either end, for the tree's repair
+set arrivals [lsort -real -index 0 $arrivals]
+set histogram {}
+foreach arrival $arrivals {
+    dict incr histogram [expr {int(floor(([lindex $arrival 0] - $earliest) / 0.05))}]
+}
+foreach step [lsort -integer [dict keys $histogram]] {
+    puts [format "clock_skew %s: %.2f to %.2f ns above the earliest: %d sinks" $corner [expr {$step * 0.05}] \
+        [expr {($step + 1) * 0.05}] [dict get $histogram $step]]
+}
+foreach arrival [concat [lrange $arrivals 0 4] [lrange $arrivals end-4 end]] {
+    puts [format "clock_skew %s: %.3f ns at %s" $corner {*}$arrival]
+}
 puts [format "clock_skew %s: with the early derate on the earliest sink the spread is %.3f ns" \
     $corner [expr {$latest - $earliest_early}]]
 if {$skew > $limit} {

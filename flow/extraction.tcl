@@ -1,0 +1,34 @@
+# Extraction settings that sign-off uses: the technology LEF's cut resistances, and capacitance scaled by 1.12
+# at the slow corner and by 0.88 at the fast one (the C_UNIT of sign-off's SPEF files)
+
+# The platform's RC settings leave the database's cuts at a tenth of the LEF's resistance, so the LEF's values are
+# recorded as soon as it is read and put back before each extraction.
+set ::kit_cut_ohms {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+        dict set ::kit_cut_ohms [$layer getName] [$layer getResistance]
+    }
+}
+if {[dict size $::kit_cut_ohms] == 0} {
+    error "extraction: no cut layer in the technology LEF"
+}
+
+proc use_kit_cut_resistance {} {
+    dict for {name ohms} $::kit_cut_ohms {
+        [[ord::get_db_tech] findLayer $name] setResistance $ohms
+    }
+}
+
+# Extracts the routed block and writes STEM.spef and the corner copies STEM_slow.spef and STEM_fast.spef.
+set ::corner_scale {slow 1.12 fast 0.88}
+proc extract_corners {stem} {
+    use_kit_cut_resistance
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    write_spef $stem.spef
+    dict for {corner scale} $::corner_scale {
+        exec sed -e "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $stem.spef > ${stem}_$corner.spef
+        if {[exec grep -m1 {^\*C_UNIT} ${stem}_$corner.spef] ne "*C_UNIT $scale PF"} {
+            error "extraction: $stem.spef has no capacitance unit of 1 PF to scale"
+        }
+    }
+}
