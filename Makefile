@@ -17,7 +17,7 @@ export DESIGN_JSON
 # Yosys's ABC can hang with a long TMPDIR.
 export TMPDIR := /tmp
 
-SETUP := flow/setup.tcl constraints/func.sdc
+SETUP := flow/setup.tcl flow/extraction.tcl constraints/func.sdc
 
 .PHONY: synth floorplan scan pdn global_place resize detail_place placed reports picture place \
 	check-floorplan clean-flow test model-test four-state bench-test early ci power-sources
@@ -113,12 +113,13 @@ test: model-test four-state bench-test
 ci: test early check-floorplan
 
 # Back end from the placed block: scan chains, clock trees, routing, fill and GDS
-.PHONY: scan_stitch cts global_route route final gds routed check-scan clock-skew backend
+.PHONY: scan_stitch cts global_route route eco final gds routed check-scan clock-skew check-window backend
 
 scan_stitch: $(BUILD)/4_1_scan_stitch.odb
 cts: $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_4_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 routed: gds
@@ -126,7 +127,7 @@ routed: gds
 $(BUILD)/4_1_scan_stitch.odb: flow/4_1_scan_stitch.tcl $(SETUP) $(BUILD)/3_place.odb
 	$(OPENROAD) flow/4_1_scan_stitch.tcl 2>&1 | tee $(BUILD)/logs/4_1_scan_stitch.log
 
-$(BUILD)/4_cts.odb: flow/4_2_cts.tcl $(SETUP) $(BUILD)/4_1_scan_stitch.odb
+$(BUILD)/4_cts.odb: flow/4_2_cts.tcl flow/clock_split.tcl $(SETUP) $(BUILD)/4_1_scan_stitch.odb
 	$(OPENROAD) flow/4_2_cts.tcl 2>&1 | tee $(BUILD)/logs/4_2_cts.log
 
 $(BUILD)/5_1_global_route.odb: flow/5_1_global_route.tcl $(SETUP) $(BUILD)/4_cts.odb
@@ -138,7 +139,14 @@ $(BUILD)/5_route.odb: flow/5_2_route.tcl $(SETUP) $(BUILD)/5_1_global_route.odb
 $(BUILD)/5_3_antenna.odb: flow/5_3_antenna.tcl $(SETUP) $(BUILD)/5_route.odb
 	$(OPENROAD) flow/5_3_antenna.tcl 2>&1 | tee $(BUILD)/logs/5_3_antenna.log
 
-$(BUILD)/6_final.odb: flow/6_1_final.tcl $(SETUP) $(BUILD)/5_3_antenna.odb
+# Repair on extracted wires after routing, and routing of the nets that it changed
+$(BUILD)/5_3_antenna_slow.spef: flow/extract.tcl $(SETUP) $(BUILD)/5_3_antenna.odb
+	STAGE=5_3_antenna $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/5_3_extract.log
+
+$(BUILD)/5_4_eco.odb: flow/5_4_eco.tcl flow/clock_split.tcl $(SETUP) $(BUILD)/5_3_antenna_slow.spef
+	$(OPENROAD) flow/5_4_eco.tcl 2>&1 | tee $(BUILD)/logs/5_4_eco.log
+
+$(BUILD)/6_final.odb: flow/6_1_final.tcl $(SETUP) $(BUILD)/5_4_eco.odb
 	$(OPENROAD) flow/6_1_final.tcl 2>&1 | tee $(BUILD)/logs/6_1_final.log
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
@@ -154,10 +162,18 @@ check-scan: $(BUILD)/6_final.v
 # Skew and insertion delay of clk at the slow and fast corners
 CLOCK_DATABASE ?= $(BUILD)/6_final.odb
 clock-skew: $(CLOCK_DATABASE)
-	CORNER=slow DATABASE=$< $(OPENROAD) scripts/clock_skew.tcl 2>&1 | tee $(BUILD)/logs/clock_skew_slow.log
-	CORNER=fast DATABASE=$< $(OPENROAD) scripts/clock_skew.tcl 2>&1 | tee $(BUILD)/logs/clock_skew_fast.log
+	status=0; \
+	for corner in slow fast; do \
+		CORNER=$$corner DATABASE=$< $(OPENROAD) scripts/clock_skew.tcl 2>&1 | \
+			tee $(BUILD)/logs/clock_skew_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
-backend: gds check-scan clock-skew
+# Setup slack of the window path group after routing, at the slow corner
+check-window: $(BUILD)/6_final.odb scripts/window_slack.tcl
+	DATABASE=$< SPEF=$(BUILD)/6_final_slow.spef $(OPENROAD) scripts/window_slack.tcl 2>&1 | tee $(BUILD)/logs/window_slack.log
+
+backend: gds check-scan clock-skew check-window
 
 # Hand-off views from the routed block: GDS, LEF, netlist, SDC, and Liberty and SPEF at each corner, the
 # timing models each written in a session with one corner loaded
@@ -165,11 +181,11 @@ VIEWS := $(BUILD)/views
 .PHONY: views
 views: $(VIEWS)/orangite_mud_slow.lib $(VIEWS)/orangite_mud_fast.lib $(VIEWS)/orangite_mud.gds
 
-$(VIEWS)/orangite_mud_slow.lib: flow/7_views.tcl constraints/func.sdc $(BUILD)/6_final.odb
+$(VIEWS)/orangite_mud_slow.lib: flow/7_views.tcl flow/extraction.tcl constraints/func.sdc $(BUILD)/6_final.odb
 	CORNER=slow $(OPENROAD) flow/7_views.tcl 2>&1 | tee $(BUILD)/logs/7_views_slow.log
 	test -s $@
 
-$(VIEWS)/orangite_mud_fast.lib: flow/7_views.tcl constraints/func.sdc $(BUILD)/6_final.odb
+$(VIEWS)/orangite_mud_fast.lib: flow/7_views.tcl flow/extraction.tcl constraints/func.sdc $(BUILD)/6_final.odb
 	CORNER=fast $(OPENROAD) flow/7_views.tcl 2>&1 | tee $(BUILD)/logs/7_views_fast.log
 	test -s $@
 
@@ -177,7 +193,16 @@ $(VIEWS)/orangite_mud.gds: $(BUILD)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-# Full sign-off from a clean checkout: every stage to GDS, the views, the sign-off command and the own checks
+# Full sign-off from a clean checkout: every stage to GDS and the views, then the sign-off command and the own
+# checks, each run whatever the others found, ending on their joint verdict
 .PHONY: signoff
-signoff: gds views check-scan clock-skew four-state
+signoff: gds views
+	status=0; \
+	for check in signoff-run check-scan clock-skew check-window four-state check-floorplan; do \
+		$(MAKE) --no-print-directory $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: signoff-run
+signoff-run:
 	$(SIGNOFF)

@@ -87,5 +87,5 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # Window network
 # Paths from the residual read registers to the lane input registers are reported as their own group.
 group_path -name window \
-    -from [get_cells {u_window.read_even_q* u_window.read_odd_q*}] \
+    -from [get_cells {u_window.read_even_q* u_window.read_odd_q* u_window.gen_order* u_window.gen_sample*}] \
     -to [get_cells {gen_lane*.u_lane.window_q*}]

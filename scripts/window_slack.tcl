@@ -1,0 +1,51 @@
+# Setup slack of the window path group on the routed block at the slow corner, with no exception on it
+set database $::env(DATABASE)
+set spef $::env(SPEF)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set_thread_count 4
+
+# Slow corner alone
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+read_db $database
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# Exceptions
+# No false path, multicycle path or delay bound may name a register of the window network or a lane input.
+set handle [open constraints/func.sdc]
+set sdc [read $handle]
+close $handle
+foreach line [split $sdc "\n"] {
+    if {[regexp {^\s*set_(false_path|multicycle_path|max_delay|min_delay|disable_timing)} $line] &&
+        [regexp {u_window|window_q} $line]} {
+        puts "window_slack: FAIL, an exception names the window network: $line"
+        exit 1
+    }
+}
+
+# Worst path of the group
+set paths [find_timing_paths -path_group window -path_delay max -group_path_count 1]
+if {[llength $paths] == 0} {
+    puts "window_slack: FAIL, the window group has no path"
+    exit 1
+}
+set path [lindex $paths 0]
+set slack [get_property $path slack]
+puts [format "window_slack: worst %.3f ns, %s to %s" $slack [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+if {$slack < 0} {
+    puts [format "window_slack: FAIL, the window group misses setup by %.3f ns" [expr {-$slack}]]
+    exit 1
+}
+puts [format "window_slack: PASS, the window group meets setup with %.3f ns to spare" $slack]
