@@ -6,6 +6,29 @@ strip between the receive front end to the south and the modem controller to the
 what the chip's floorplan, clock tree, power grid and timing need from the block. Figures that the flow
 has not produced yet are marked open.
 
+Outline and views
+-----------------
+
+The outline is frozen with the RTL. The die is 3,627.84 by 1,058.40 um, and the core inside it is 3,607.68
+by 1,035.72 um, about 10 um in from each edge. ``make views`` writes the hand-off views from the routed
+database:
+
+==========================  ==========================================================
+view                        contents
+==========================  ==========================================================
+orangite_mud.gds            the filled layout
+orangite_mud.lef            abstract with pins and obstructions on Metal1 to TopMetal1
+orangite_mud.v              final netlist
+orangite_mud_slow.lib       timing model at 1.08 V and 125 C
+orangite_mud_fast.lib       timing model at 1.32 V and -40 C
+orangite_mud_slow.spef      parasitics, capacitance scaled by 1.12 as sign-off's slow corner
+orangite_mud_fast.spef      parasitics, capacitance scaled by 0.88 as sign-off's fast corner
+orangite_mud.sdc            the functional constraints as read on the routed block
+==========================  ==========================================================
+
+Each timing model is written in a session with only its own corner loaded, and without the SDC's driving
+cells, so the chip's own drivers and clock latency apply.
+
 Pins
 ----
 
