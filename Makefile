@@ -140,7 +140,8 @@ $(BUILD)/5_3_antenna.odb: flow/5_3_antenna.tcl $(SETUP) $(BUILD)/5_route.odb
 	$(OPENROAD) flow/5_3_antenna.tcl 2>&1 | tee $(BUILD)/logs/5_3_antenna.log
 
 # Repair on extracted wires after routing, and routing of the nets that it changed
-$(BUILD)/5_3_antenna_slow.spef: flow/extract.tcl $(SETUP) $(BUILD)/5_3_antenna.odb
+$(BUILD)/5_3_antenna_slow.spef $(BUILD)/5_3_antenna_fast.spef &: flow/extract.tcl $(SETUP) \
+		$(BUILD)/5_3_antenna.odb
 	STAGE=5_3_antenna $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/5_3_extract.log
 
 $(BUILD)/5_4_eco.odb: flow/5_4_eco.tcl flow/clock_split.tcl $(SETUP) $(BUILD)/5_3_antenna_slow.spef
@@ -154,6 +155,7 @@ $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 
 $(BUILD)/6_final.gds: flow/6_2_gds.py $(BUILD)/6_final.def
 	klayout -b -r flow/6_2_gds.py -rd def_file=$(BUILD)/6_final.def -rd out_file=$@ 2>&1 | tee $(BUILD)/logs/6_2_gds.log
+	test -s $@
 
 # Scan shift through every chain of the final netlist
 check-scan: $(BUILD)/6_final.v

@@ -2,15 +2,6 @@
 set start $::env(BUILD_DIR)/4_1_scan_stitch.odb
 source flow/setup.tcl
 
-# Slack by corner
-proc report_slack {label} {
-    foreach scene {slow fast} {
-        puts [format "Timing %s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label $scene \
-            [sta::worst_slack -scene $scene -max] [sta::total_negative_slack -scene $scene -max] \
-            [sta::worst_slack -scene $scene -min] [sta::total_negative_slack -scene $scene -min]]
-    }
-}
-
 # Clock trees
 # TritonCTS builds an H-tree over each clock's sinks from their centre, which for clk lies near the middle of
 # the strip. It puts the clock gates and SRAM clock pins on one tree and the ungated flops on another, and

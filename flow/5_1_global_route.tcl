@@ -3,15 +3,6 @@ set start $::env(BUILD_DIR)/4_cts.odb
 set ::clock_tree_built 1
 source flow/setup.tcl
 
-# Slack by corner
-proc report_slack {label} {
-    foreach scene {slow fast} {
-        puts [format "Timing %s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label $scene \
-            [sta::worst_slack -scene $scene -max] [sta::total_negative_slack -scene $scene -max] \
-            [sta::worst_slack -scene $scene -min] [sta::total_negative_slack -scene $scene -min]]
-    }
-}
-
 # Layer adjustments
 # Less of Metal2 and Metal3 is offered to the global router than it could fill, so that detailed routing keeps
 # room for pin access along the cell rows and beside the SRAM pins.

@@ -8,5 +8,7 @@ detailed_route \
     -verbose 1
 puts "Route: [detailed_route_num_drvs] violations left by the router"
 
+# Antennas left here are repaired by the next stage.
 check_antennas
+check_routing
 save_stage 5_route

@@ -12,5 +12,12 @@ while {[check_antennas] && $round < 3} {
 }
 puts "Antennas: [expr {[check_antennas] ? "violations left" : "none left"}] after $round rounds,\
     [detailed_route_num_drvs] router violations"
+if {[check_antennas]} {
+    error "Antennas: violations left after $round rounds"
+}
 
+# Supplies of the new diodes
+global_connect
+check_supplies
+check_routing
 save_stage 5_3_antenna

@@ -3,15 +3,6 @@ set start $::env(BUILD_DIR)/5_4_eco.odb
 set ::clock_tree_built 1
 source flow/setup.tcl
 
-# Slack by corner
-proc report_slack {label} {
-    foreach scene {slow fast} {
-        puts [format "Timing %s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label $scene \
-            [sta::worst_slack -scene $scene -max] [sta::total_negative_slack -scene $scene -max] \
-            [sta::worst_slack -scene $scene -min] [sta::total_negative_slack -scene $scene -min]]
-    }
-}
-
 # Fill
 # Plain fill cells only, because the kit's decap cells break its Metal1 spacing rule (M1.b).
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

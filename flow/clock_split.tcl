@@ -1,5 +1,5 @@
-# Splitting of clock buffers: copies of a buffer on the same input, each driving a share of its loads, taken in
-# order along the strip, so that the tree keeps its number of levels.
+# Clock buffers split into copies on the same input, each driving a share of the loads in order along the strip,
+# so that the tree keeps its number of levels
 
 proc clock_loads {net} {
     set loads {}
@@ -20,10 +20,10 @@ proc clock_driver {net} {
     return NULL
 }
 
-# Splits the buffer that drives net into the given number of copies, and returns the number added. Each copy
-# stands at the buffer (at = driver), which keeps its input wire short, or amid its loads (at = loads), which
-# keeps its output wires short.
-proc split_clock_net {net groups at} {
+# Splits the buffer that drives net into the given number of copies, and returns the number added. The copies
+# stand at the buffer (at = driver), which keeps its input wire short, or each buffer moves amid its own loads
+# (at = loads), which keeps the output wires short. The tag keeps the names of each stage's copies apart.
+proc split_clock_net {net groups at tag} {
     set block [ord::get_db_block]
     set loads [clock_loads $net]
     set count [llength $loads]
@@ -44,8 +44,11 @@ proc split_clock_net {net groups at} {
     set added 0
     for {set group 1} {$group * $size < $count} {incr group} {
         set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        set copy [odb::dbInst_create $block $master "clkbuf_split_${group}_[$buffer getName]"]
-        set branch [odb::dbNet_create $block "clknet_split_${group}_[$net getName]"]
+        set copy [odb::dbInst_create $block $master "clkbuf_${tag}_${group}_[$buffer getName]"]
+        set branch [odb::dbNet_create $block "clknet_${tag}_${group}_[$net getName]"]
+        if {$copy eq "NULL" || $branch eq "NULL"} {
+            error "split_clock_net: the names for a copy of [$buffer getName] are taken"
+        }
         $branch setSigType CLOCK
         [$copy findITerm A] connect $input
         [$copy findITerm X] connect $branch
@@ -66,6 +69,16 @@ proc split_clock_net {net groups at} {
         $copy setPlacementStatus PLACED
         incr added
     }
+    if {$at eq "loads"} {
+        set x 0
+        set y 0
+        set members [lrange $ordered 0 [expr {$size - 1}]]
+        foreach member $members {
+            set x [expr {$x + [lindex $member 0]}]
+            set y [expr {$y + [lindex $member 1]}]
+        }
+        $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    }
     puts [format "Clock split: %s drove %d loads, now %d buffers of at most %d" [$net getName] $count [expr {$added + 1}] $size]
     return $added
 }
@@ -77,7 +90,7 @@ proc split_clock_fanout {limit} {
         if {[$net getSigType] ne "CLOCK"} continue
         set count [expr {[llength [clock_loads $net]] + [llength [$net getBTerms]]}]
         if {$count > $limit} {
-            incr added [split_clock_net $net [expr {($count + $limit - 1) / $limit}] driver]
+            incr added [split_clock_net $net [expr {($count + $limit - 1) / $limit}] driver split]
         }
     }
     return $added

@@ -1,5 +1,5 @@
-# Extraction settings that sign-off uses: the technology LEF's cut resistances, and capacitance scaled by 1.12
-# at the slow corner and by 0.88 at the fast one (the C_UNIT of sign-off's SPEF files)
+# Extraction as sign-off extracts, with the technology LEF's cut resistances, and capacitance scaled by 1.12 at
+# the slow corner and by 0.88 at the fast one (the C_UNIT of sign-off's SPEF files)
 
 # The platform's RC settings leave the database's cuts at a tenth of the LEF's resistance, so the LEF's values are
 # recorded as soon as it is read and put back before each extraction.
@@ -27,7 +27,7 @@ proc extract_corners {stem} {
     write_spef $stem.spef
     dict for {corner scale} $::corner_scale {
         exec sed -e "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $stem.spef > ${stem}_$corner.spef
-        if {[exec grep -m1 {^\*C_UNIT} ${stem}_$corner.spef] ne "*C_UNIT $scale PF"} {
+        if {[catch {exec grep -m1 {^\*C_UNIT} ${stem}_$corner.spef} unit] || $unit ne "*C_UNIT $scale PF"} {
             error "extraction: $stem.spef has no capacitance unit of 1 PF to scale"
         }
     }

@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The outline was frozen with the RTL: 46% utilization for the frozen RTL's synthesis, at a ratio of 3.5. A
+# We froze the outline with the RTL, at 46% utilization for the final RTL's synthesis and a ratio of 3.5. A
 # netlist that moves the utilization by more than half a point stops the stage, since the outline no longer fits.
 set target_utilization 0.46
 set core_width 3607.68
@@ -126,10 +126,10 @@ puts [format "Floorplan: residual banks from x = %.2f um, west flank %.2f um wid
 
 # Halos
 # No row lies within 20 um of a macro, so no cell is placed there. Toward the core, each halo ends 1.5 um short
-# of a row edge, so that the rail on that edge keeps room for its via stacks to the TopMetal1 straps: where the
+# of a row edge, so that the rail on that edge keeps room for its via stacks to the TopMetal1 straps. Where the
 # halo ended 0.1 to 0.3 um from the rail, pdngen left the rail without vias along the whole bank. A halo box is
-# held in the macro's own orientation with its corners sorted, so it is made alike above and below; the side
-# away from the core faces the core's edge, where no row lies.
+# held in the macro's own orientation with its corners sorted, so we make it alike above and below, and the
+# side away from the core faces the core's edge, where no row lies.
 set row_dbu [expr {round($row_height * $micron)}]
 set rail_room [expr {round(1.5 * $micron)}]
 foreach inst [concat $even $odd $codes $estimates] {

@@ -37,26 +37,29 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-# Every point of a rail where rows lie reaches a via stack within one strap pitch. In one outline, pdngen put no
-# via on the top rail below the odd bank over 2.4 mm, which sign-off's drop analysis found as a 5.8% VDD spot.
-proc check_rails {limit} {
+# Between two via stacks, a rail where rows lie may go at most one strap pitch of its net (gap), so that one
+# missing stack fails, and its ends at most reach (a strap may stand beyond a macro). In one outline, pdngen put
+# no via on the top rail below the odd bank over 2.4 mm, which sign-off's drop analysis found as a 5.8% VDD spot.
+proc check_rails {gap reach} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
-    set limit [expr {round($limit * $micron)}]
+    set gap [expr {round($gap * $micron)}]
+    set reach [expr {round($reach * $micron)}]
 
-    # Stretches of each rail height that rows use, from the rows' edges
+    # Row edges, each stretch once
     set stretches {}
     foreach row [$block getRows] {
         set box [$row getBBox]
         foreach y [list [$box yMin] [$box yMax]] {
-            dict lappend stretches $y [list [$box xMin] [$box xMax]]
+            lappend stretches [list $y [$box xMin] [$box xMax]]
         }
     }
+    set stretches [lsort -unique $stretches]
 
-    set failed {}
-    set count 0
+    # Metal1 rails and the Metal1 vias on them
+    set rails {}
     foreach name {VDD VSS} {
-        set rails {}
+        set boxes {}
         set vias {}
         foreach wire [[$block findNet $name] getSWires] {
             foreach box [$wire getWires] {
@@ -69,14 +72,12 @@ proc check_rails {limit} {
                         lappend vias [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
                     }
                 } elseif {[[$box getTechLayer] getName] eq "Metal1"} {
-                    lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                 }
             }
         }
-        foreach rail $rails {
-            lassign $rail x0 y0 x1 y1
-            set centre [expr {($y0 + $y1) / 2}]
-            if {![dict exists $stretches $centre]} continue
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
             set xs {}
             foreach via $vias {
                 lassign $via x y
@@ -84,50 +85,56 @@ proc check_rails {limit} {
                     lappend xs $x
                 }
             }
-            set xs [lsort -integer $xs]
-            foreach stretch [dict get $stretches $centre] {
-                lassign $stretch from to
-                set from [expr {max($from, $x0)}]
-                set to [expr {min($to, $x1)}]
-                if {$to <= $from} continue
-                incr count
-                # The farthest point of the stretch from any via on the rail: an end, or a midpoint between vias
-                set points [list $from $to]
-                set previous ""
-                foreach x $xs {
-                    if {$previous ne ""} {
-                        set middle [expr {($previous + $x) / 2}]
-                        if {$middle > $from && $middle < $to} {
-                            lappend points $middle
-                        }
-                    }
-                    set previous $x
-                }
-                set worst 0
-                foreach point $points {
-                    set nearest 1e12
-                    foreach x $xs {
-                        set nearest [expr {min($nearest, abs($x - $point))}]
-                    }
-                    set worst [expr {max($worst, $nearest)}]
-                }
-                if {$worst > $limit} {
-                    lappend failed [format "%s rail at y = %.2f um, rows from x = %.2f to %.2f um, %.1f um from a via" \
-                        $name [expr {double($centre) / $micron}] [expr {double($from) / $micron}] \
-                        [expr {double($to) / $micron}] [expr {$worst / double($micron)}]]
-                }
-            }
+            lappend rails [list $name [expr {($y0 + $y1) / 2}] $x0 $x1 [lsort -integer $xs]]
         }
     }
-    if {$count == 0} {
-        error "check_rails: no rail along a row found"
+
+    set failed {}
+    foreach stretch $stretches {
+        lassign $stretch centre from to
+        set covered 0
+        foreach rail $rails {
+            lassign $rail name y x0 x1 xs
+            if {$y != $centre || $x0 > $from || $x1 < $to} continue
+            set covered 1
+
+            # The widest gap between vias within the stretch, and the distance from each end to its nearest via
+            set worst_gap 0
+            foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+                if {$right > $from && $left < $to} {
+                    set worst_gap [expr {max($worst_gap, $right - $left)}]
+                }
+            }
+            set worst_end 0
+            foreach point [list $from $to] {
+                set nearest 1e12
+                foreach x $xs {
+                    set nearest [expr {min($nearest, abs($x - $point))}]
+                }
+                set worst_end [expr {max($worst_end, $nearest)}]
+            }
+            if {$worst_gap > $gap || $worst_end > $reach} {
+                lappend failed [format "%s rail at y = %.2f um, rows from x = %.2f to %.2f um, gap %.1f um, end %.1f um" \
+                    $name [expr {double($centre) / $micron}] [expr {double($from) / $micron}] \
+                    [expr {double($to) / $micron}] [expr {$worst_gap / double($micron)}] \
+                    [expr {$worst_end / double($micron)}]]
+            }
+        }
+        if {!$covered} {
+            lappend failed [format "no rail along the row edge at y = %.2f um from x = %.2f to %.2f um" \
+                [expr {double($centre) / $micron}] [expr {double($from) / $micron}] [expr {double($to) / $micron}]]
+        }
+    }
+    if {[llength $stretches] == 0} {
+        error "check_rails: no row found"
     }
     if {[llength $failed]} {
-        error "check_rails: [llength $failed] of $count rail stretches lie too far from a via stack: [lrange $failed 0 4]"
+        error "check_rails: [llength $failed] of [llength $stretches] row edges fail: [lrange $failed 0 4]"
     }
-    puts "check_rails: $count rail stretches along rows, each point within [expr {double($limit) / $micron}] um of a via stack"
+    puts "check_rails: [llength $stretches] row edges, vias at most [expr {double($gap) / $micron}] um apart\
+        and [expr {double($reach) / $micron}] um from the ends"
 }
-check_rails 75.6
+check_rails 77.0 80.0
 
 check_supplies
 check_macros

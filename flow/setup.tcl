@@ -149,6 +149,33 @@ proc check_supplies {{grid legal}} {
     }
 }
 
+proc report_slack {label} {
+    foreach scene {slow fast} {
+        puts [format "Timing %s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label $scene \
+            [sta::worst_slack -scene $scene -max] [sta::total_negative_slack -scene $scene -max] \
+            [sta::worst_slack -scene $scene -min] [sta::total_negative_slack -scene $scene -min]]
+    }
+}
+
+# Routing is complete when the router left no marker and every net with two pins or more has wires.
+proc check_routing {} {
+    set markers [detailed_route_num_drvs]
+    if {$markers > 0} {
+        error "check_routing: the router left $markers violations"
+    }
+    set open {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+            lappend open [$net getName]
+        }
+    }
+    if {[llength $open]} {
+        error "check_routing: [llength $open] nets have no wires, first [lrange $open 0 4]"
+    }
+    puts "check_routing: no router violation, every connected net routed"
+}
+
 proc save_stage {name} {
     write_db $::build/$name.odb
     puts [format "Stage %s: %d s" $name [expr {[clock seconds] - $::stage_start}]]

@@ -48,6 +48,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend sinks {*}[get_pins -quiet [string map {\\ ""} [$inst getName]]/A_CLK]
 }
 set sinks [lsort -unique $sinks]
+set macro_clocks [llength [lsearch -all -glob [lmap pin $sinks {get_full_name $pin}] */A_CLK]]
+if {$macro_clocks != 8} {
+    error "clock_skew: $macro_clocks SRAM clock pins found, against 8"
+}
 if {[llength $sinks] == 0} {
     error "clock_skew: no sink of clk found in $database"
 }

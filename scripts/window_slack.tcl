@@ -22,10 +22,12 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
 # Exceptions
-# No false path, multicycle path or delay bound may name a register of the window network or a lane input.
+# No false path, multicycle path or delay bound may name a register of the window network or a lane input, and
+# every lane input must end a path of the group.
 set handle [open constraints/func.sdc]
 set sdc [read $handle]
 close $handle
+regsub -all {\\\n\s*} $sdc { } sdc
 foreach line [split $sdc "\n"] {
     if {[regexp {^\s*set_(false_path|multicycle_path|max_delay|min_delay|disable_timing)} $line] &&
         [regexp {u_window|window_q} $line]} {
@@ -33,6 +35,19 @@ foreach line [split $sdc "\n"] {
         exit 1
     }
 }
+
+set inputs [lmap pin [get_pins gen_lane*.u_lane.window_q*/D] {get_full_name $pin}]
+set ends {}
+foreach path [find_timing_paths -path_group window -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    dict set ends [get_full_name [get_property $path endpoint]] 1
+}
+set missing [lmap pin $inputs {expr {[dict exists $ends $pin] ? [continue] : $pin}}]
+if {[llength $inputs] == 0 || [llength $missing]} {
+    puts "window_slack: FAIL, [llength $missing] of [llength $inputs] lane inputs end no path of the window group,\
+        first [lrange $missing 0 2]"
+    exit 1
+}
+puts "window_slack: all [llength $inputs] lane inputs end a path of the window group"
 
 # Worst path of the group
 set paths [find_timing_paths -path_group window -path_delay max -group_path_count 1]
