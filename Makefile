@@ -67,12 +67,20 @@ reports: $(BUILD)/3_place.odb constraints/shift.sdc flow/report.tcl
 	MODE=shift $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/report_shift.log
 	grep -h '^Report' $(BUILD)/logs/report_func.log $(BUILD)/logs/report_shift.log
 
-# The README's picture is this one, reduced to 16 grey levels (ImageMagick).
-picture: doc/images/placed.png
-$(BUILD)/reports/placed.png: flow/picture.tcl $(BUILD)/3_place.odb
-	QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
+# The README's pictures are these, reduced to 16 grey levels (ImageMagick).
+picture: doc/images/placed.png doc/images/routed.png
+$(BUILD)/reports/3_place.png: flow/picture.tcl $(BUILD)/3_place.odb
+	PICTURE_STAGE=3_place QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/picture.tcl 2>&1 | \
+		tee $(BUILD)/logs/picture_placed.log
 	test -s $@
-doc/images/placed.png: $(BUILD)/reports/placed.png
+$(BUILD)/reports/6_final.png: flow/picture.tcl $(BUILD)/6_final.odb
+	PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/picture.tcl 2>&1 | \
+		tee $(BUILD)/logs/picture_routed.log
+	test -s $@
+doc/images/placed.png: $(BUILD)/reports/3_place.png
+	mkdir -p doc/images
+	convert $< -colorspace Gray -colors 16 -define png:compression-level=9 $@
+doc/images/routed.png: $(BUILD)/reports/6_final.png
 	mkdir -p doc/images
 	convert $< -colorspace Gray -colors 16 -define png:compression-level=9 $@
 
@@ -119,7 +127,7 @@ scan_stitch: $(BUILD)/4_1_scan_stitch.odb
 cts: $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/5_4_eco.odb
+eco: $(BUILD)/5_6_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 routed: gds
@@ -144,10 +152,24 @@ $(BUILD)/5_3_antenna_slow.spef $(BUILD)/5_3_antenna_fast.spef &: flow/extract.tc
 		$(BUILD)/5_3_antenna.odb
 	STAGE=5_3_antenna $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/5_3_extract.log
 
-$(BUILD)/5_4_eco.odb: flow/5_4_eco.tcl flow/clock_split.tcl $(SETUP) $(BUILD)/5_3_antenna_slow.spef
-	$(OPENROAD) flow/5_4_eco.tcl 2>&1 | tee $(BUILD)/logs/5_4_eco.log
+$(BUILD)/5_4_eco.odb: flow/eco.tcl flow/clock_split.tcl $(SETUP) $(BUILD)/5_3_antenna_slow.spef
+	ECO_FROM=5_3_antenna ECO_TO=5_4_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_4_eco.log
 
-$(BUILD)/6_final.odb: flow/6_1_final.tcl $(SETUP) $(BUILD)/5_4_eco.odb
+# A second round on fresh extraction, for what the first round's estimates of its own new nets missed
+$(BUILD)/5_4_eco_slow.spef $(BUILD)/5_4_eco_fast.spef &: flow/extract.tcl $(SETUP) $(BUILD)/5_4_eco.odb
+	STAGE=5_4_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/5_4_extract.log
+
+$(BUILD)/5_5_eco.odb: flow/eco.tcl flow/clock_split.tcl $(SETUP) $(BUILD)/5_4_eco_slow.spef
+	ECO_FROM=5_4_eco ECO_TO=5_5_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_5_eco.log
+
+# A third round for the last nets over a limit
+$(BUILD)/5_5_eco_slow.spef $(BUILD)/5_5_eco_fast.spef &: flow/extract.tcl $(SETUP) $(BUILD)/5_5_eco.odb
+	STAGE=5_5_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/5_5_extract.log
+
+$(BUILD)/5_6_eco.odb: flow/eco.tcl flow/clock_split.tcl $(SETUP) $(BUILD)/5_5_eco_slow.spef
+	ECO_FROM=5_5_eco ECO_TO=5_6_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_6_eco.log
+
+$(BUILD)/6_final.odb: flow/6_1_final.tcl $(SETUP) $(BUILD)/5_6_eco.odb
 	$(OPENROAD) flow/6_1_final.tcl 2>&1 | tee $(BUILD)/logs/6_1_final.log
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb

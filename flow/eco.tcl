@@ -1,5 +1,5 @@
-# Repair of the routed block on its extracted wires
-set start $::env(BUILD_DIR)/5_3_antenna.odb
+# Repair of the routed block on its extracted wires, one round from stage ECO_FROM to stage ECO_TO
+set start $::env(BUILD_DIR)/$::env(ECO_FROM).odb
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/clock_split.tcl
@@ -18,8 +18,8 @@ proc report_electrical {label} {
 # They come from a session of their own (flow/extract.tcl), each corner with its own capacitance scale. The
 # repairs below time the nets that they create or change with a wire-load estimate, so the margins cover those,
 # and the final stage's extraction gives the routed figures.
-read_spef -corner slow $build/5_3_antenna_slow.spef
-read_spef -corner fast $build/5_3_antenna_fast.spef
+read_spef -corner slow $build/$::env(ECO_FROM)_slow.spef
+read_spef -corner fast $build/$::env(ECO_FROM)_fast.spef
 report_slack "routed, extracted"
 report_electrical "routed, extracted"
 
@@ -49,19 +49,66 @@ dict for {name net} $leaves {
         puts "Clock slew: $name has no buffer to split"
         continue
     }
-    incr split [split_clock_net $net 2 loads slew]
+    incr split [split_clock_net $net 2 loads slew_$::env(ECO_TO)]
 }
 puts "Clock slew: [dict size $leaves] leaf nets over 0.17 ns at the slow corner, $split buffers added"
 global_connect
 
+# Port buffers
+# Sign-off wants a buffer or delay cell between every switching port and the logic, and the ports of the placed
+# block had none. buffer_ports skips inputs that have one, and the outputs only need one once.
+set bare {}
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[sta::pin_sim_logic_value [sta::find_pin [$term getName]]] ne "X"} continue
+    set cells [lmap pin [$net getITerms] {[[$pin getInst] getMaster] getName}]
+    if {[llength $cells] == 0 || [lsearch -not -regexp $cells {^sg13g2_(buf|dlygate)}] < 0} continue
+    if {[llength $cells] == 1 && [string match sg13g2_tie* [lindex $cells 0]]} continue
+    lappend bare [$term getName]
+}
+puts "Port buffers: [llength $bare] ports meet logic directly"
+if {[llength $bare]} {
+    buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+}
+
 # Electrical limits
+# repair_design times the nets that it looks at with its own estimate, so it leaves some that the extracted
+# wires put over the limit. The driver of each of those is given the next drive strength of its cell.
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 65
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set report [sta::redirect_string_end]
+set drivers {}
+foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> name]} continue
+    set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]
+    set driver [clock_driver $net]
+    if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+}
+set upsized 0
+dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> family strength]} continue
+    foreach stronger {2 4 8 16} {
+        set bigger [[ord::get_db] findMaster $family$stronger]
+        if {$stronger > $strength && $bigger ne "NULL"} {
+            $inst swapMaster $bigger
+            incr upsized
+            break
+        }
+    }
+}
+puts "Electrical: [dict size $drivers] drivers still over a limit, $upsized given a stronger cell"
 report_electrical "after repair_design"
 
 # Setup
-# Sizing and swapping go first, and buffers only where those do not reach.
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 65 -skip_buffering
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 65
+# Sizing and swapping go first, and buffers only where those do not reach. No buffer is removed, so that the
+# port buffers stay.
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 65 -skip_buffering -skip_buffer_removal
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 65 -skip_buffer_removal
 report_slack "after setup repair"
 
 # Hold
@@ -72,8 +119,8 @@ repair_timing -hold -hold_margin 0.05 -max_utilization 65
 set_case_analysis 0 $enable_port
 report_slack "after hold repair"
 
-# New and resized cells only are placed, each within 40 um of where the repair put it. Every other cell is
-# locked meanwhile.
+# New and resized cells only are placed, and every other cell is locked meanwhile. Their moves are not limited,
+# because repair_design puts some wire buffers over the SRAMs, 100 um or more from the nearest row.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -83,7 +130,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement -max_displacement {40 10}
+detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -95,11 +142,11 @@ global_route -end_incremental
 puts "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 
 # Detailed routing, then antennas as in the antenna stage
-detailed_route -output_drc $build/reports/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/$::env(ECO_TO)_route_drc.rpt -verbose 1
 set round 0
 while {[check_antennas] && $round < 3} {
     repair_antennas sg13g2_antennanp
-    detailed_route -output_drc $build/reports/eco_antenna_route_drc.rpt -verbose 1
+    detailed_route -output_drc $build/reports/$::env(ECO_TO)_antenna_route_drc.rpt -verbose 1
     incr round
 }
 if {[check_antennas]} {
@@ -111,4 +158,4 @@ check_routing
 check_macros
 check_supplies
 check_constraints
-save_stage 5_4_eco
+save_stage $::env(ECO_TO)
