@@ -183,13 +183,13 @@ $(BUILD)/6_final.gds: flow/6_2_gds.py $(BUILD)/6_final.def
 check-scan: $(BUILD)/6_final.v
 	$(PYTHON) scripts/check_scan.py $<
 
-# Skew and insertion delay of clk at the slow and fast corners
+# Skew and insertion delay of clk at every corner in both modes
 CLOCK_DATABASE ?= $(BUILD)/6_final.odb
 clock-skew: $(CLOCK_DATABASE)
 	status=0; \
-	for corner in slow fast; do \
-		CORNER=$$corner DATABASE=$< $(OPENROAD) scripts/clock_skew.tcl 2>&1 | \
-			tee $(BUILD)/logs/clock_skew_$$corner.log || status=1; \
+	for run in slow:func typ:func fast:func slow:shift typ:shift fast:shift; do \
+		CORNER=$${run%:*} MODE=$${run#*:} DATABASE=$< $(OPENROAD) scripts/clock_skew.tcl 2>&1 | \
+			tee $(BUILD)/logs/clock_skew_$${run/:/_}.log || status=1; \
 	done; \
 	exit $$status
 

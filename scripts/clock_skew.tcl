@@ -1,6 +1,7 @@
-# Skew and insertion delay of clk over its flops and SRAM clock pins, at one corner
+# Skew and insertion delay of clk over its flops and SRAM clock pins, at one corner (CORNER) and mode (MODE)
 set database $::env(DATABASE)
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set limit 0.6
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -8,8 +9,8 @@ set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_I
 set_thread_count 4
 
 # One corner a session, so that every arrival is that corner's own
-set liberty [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram_liberty [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set liberty [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_liberty [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 source flow/extraction.tcl
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -22,7 +23,7 @@ foreach macro $macros {
 }
 read_db $database
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 source $platform/setRC.tcl
 
 # Extracted wires once the block is routed, else placement estimates
@@ -34,9 +35,10 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    set stem [file rootname $database]_skew_$corner
+    # The typical corner takes the nominal extraction.
+    set stem [file rootname $database]_skew_${corner}_$mode
     extract_corners $stem
-    read_spef ${stem}_$corner.spef
+    read_spef [expr {$corner eq "typ" ? "$stem.spef" : "${stem}_$corner.spef"}]
 } else {
     estimate_parasitics -placement
 }
@@ -81,6 +83,7 @@ foreach pin $sinks {
     lappend arrivals [list $late [get_full_name $pin]]
 }
 set skew [expr {$latest - $earliest}]
+puts [format "clock_skew %s: mode %s" $corner $mode]
 puts [format "clock_skew %s: %d sinks of clk, insertion delay %.3f to %.3f ns, mean %.3f ns" \
     $corner [llength $sinks] $earliest $latest [expr {$total / [llength $sinks]}]]
 puts [format "clock_skew %s: earliest %s, latest %s" $corner $earliest_pin $latest_pin]
