@@ -57,8 +57,10 @@ open.
      - A clock trunk driven from the west end differs by 0.8 to 1.8 ns between taps 3,050 um apart,
        against a skew target of 0.6 ns.
      - serious
-     - The clock is fed to the middle of the strip and branches as a balanced tree to eight taps.
-     - scripts/clock_skew.tcl: 0.627 ns at slow and 0.212 ns at fast after routing (run r1), so open
+     - The clock is fed to the middle of the strip and branches there as a balanced H-tree, which the tree
+       builder roots at the sinks' centre (the specification, Clock tree).
+     - scripts/clock_skew.tcl after routing: 0.492 ns at slow, 0.275 ns at typical and 0.195 ns at fast,
+       in both modes (run r2)
    * - R7
      - The combiner stepped the NCO per window of the path and the regenerator per memory row, so at
        r = 7 seven of eight samples were rotated one step apart.
@@ -82,8 +84,8 @@ open.
      - The window's farthest bit travels about 2 mm, not 1.2 mm.
      - minor
      - The plan states 2 mm. Timing still closes at an estimated 2.8 ns.
-     - the ``window`` path group: +3.29 ns at placement (run p3), missed after routing (run r1) through
-       the fan-out of its select registers, so open
+     - scripts/window_slack.tcl after routing, with the select copies in the group: +1.138 ns at slow
+       (run r2)
    * - S1
      - Paths at delay 10 (amplitude 80) and 12 (amplitude 100) give energies of about 40,960, 46,080 and
        51,200 at 10, 11 and 12. The first picker rule kept 10, let 11 replace it and 12 replace 11, and lost

@@ -58,7 +58,9 @@ Clocks and resets
 
 ``clk`` is the core clock, 115 MHz, and ``pclk`` the APB clock, 50 MHz. The two are asynchronous, and every
 crossing inside the block is synchronized. The block's own clock tree starts at the ``clk`` pin and is
-balanced inside the block, so the chip's tree only needs to deliver the clock to the pin. In scan shift
+balanced inside the block, so the chip's tree only needs to deliver the clock to the pin. From the pin, the
+insertion delay to the block's registers and SRAM clock pins is 2.77 to 3.26 ns at the slow corner and 1.24
+to 1.44 ns at the fast corner (run r2), and the hand-off timing models carry it. In scan shift
 both clocks run at 25 MHz. ``rst_n`` and ``presetn`` are active low and asynchronous, and must stay low
 for at least 4 ``pclk`` and 4 ``clk`` periods (80 ns at the functional clocks).
 

@@ -249,8 +249,9 @@ input registers in one cycle. They meet setup with no exception and are reported
 ``window``. The bank order and the rotation are registered in copies, one bank-order register for each pair
 of row positions ``k`` and ``k + 8`` and one one-hot rotation register for each window sample, so that a
 select bit drives 48 mux inputs or 24 AND inputs. A single pair of select registers drove about 360 each,
-and its buffer tree missed setup by 0.68 ns after routing (run r1). The farthest window bit travels about 2 mm, from the west bank's first data pin to the far
-lane. The coherent accumulate is one 20-bit add in a single-cycle loop.
+and its buffer tree missed setup by 0.68 ns after routing (run r1). The farthest window bit travels about
+2 mm, from the west bank's first data pin to the far lane. The coherent accumulate is one 20-bit add in a
+single-cycle loop.
 
 Residual read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,10 +319,12 @@ The planned cell area is 0.6 mm2 (31,000 cells). The macros add 0.98 mm2: six ba
 standard-cell area after synthesis plus macro area over core area, the core is
 (0.6 + 0.98) / 0.46 = 3.43 mm2, which a 3,470 by 990 um core gives at a ratio of 3.5.
 
-The trial synthesis gave 44,030 cells, of which 42,217 remain once synthesis buffers are removed at the
-floorplan, with 0.734 mm2 of cell area. The core is therefore (0.734 + 0.979) / 0.46 = 3.72 mm2, or 3,608.6
-by 1,031.9 um at a ratio of 3.5, and the die adds about 10 um on each side for the pins (3,628.8 by 1,054.6 um).
-The floorplan script derives both from the synthesized netlist, and the outline is fixed at RTL freeze.
+The trial synthesis gave 44,030 cells. The RTL was then frozen after one more change, the copied window
+selects, and its synthesis gives 43,866 cells, of which 42,306 remain once synthesis buffers are removed at
+the floorplan, with 0.739 mm2 of cell area. The core is therefore (0.739 + 0.979) / 0.46 = 3.74 mm2. The
+frozen outline is a core of 3,607.68 by 1,035.72 um at a ratio of 3.5, on the site and row grid, and a die
+of 3,627.84 by 1,058.40 um, which adds about 10 um on each side for the pins. The floorplan script holds
+these figures and stops if a netlist moves the utilization by more than half a point.
 
 ::
 
@@ -356,10 +359,14 @@ given in the integration notes.
 Clock tree
 ----------
 
-``clk`` enters at the west pin and is carried to the middle of the strip (x about 1,735 um), where it
-branches as a balanced binary tree with arms of about 870, 435 and 215 um to eight taps, with the same
-buffers and wire length on every branch. A trunk driven from one end would differ by about 0.8 to 1.8 ns
-between its ends, against a skew target of 0.6 ns. The local trees under the taps are balanced to one
-insertion delay of about 2 ns, and the SRAM clock pins hang on the nearest tap. Skew is at most 0.6 ns
-over every core-domain sink (flip-flops and macro clock pins) at every corner. ``pclk`` has a small tree of
-its own in the west flank.
+``clk`` enters at the west pin and is carried by a buffered wire to the middle of the strip, where the tree
+builder (TritonCTS) roots an H-tree over all sinks. Its branches alternate along and across the strip, with
+buffers every 200 um, and end in clusters of at most 8 sinks within 60 um. A tree driven from one end would
+differ by about 0.8 to 1.8 ns between its ends, against a skew target of 0.6 ns. Every clock gate starts a
+tree of its own, and the builder balances the gated trees, the SRAM clock pins and the ungated flops to one
+insertion delay, with delay buffers on the shorter branches. No buffer drives more than 8 loads, so a root
+buffer with more is split into copies on the same input. The explicit trunk with eight equal taps that the
+Orangite-MUD architecture describes (Power grid and clock tree) is not built, since the H-tree already
+reaches every region along equal branches. Skew must be at most 0.6 ns over every core-domain sink
+(flip-flops and macro clock pins) at every corner, and scripts/clock_skew.tcl measures it with the
+insertion delay. ``pclk`` has a small tree of its own in the west flank.

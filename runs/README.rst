@@ -18,7 +18,12 @@ c2      check       --        --        --        --        --     --           
 b2      bench       --        --        --        --        --     --            b2_survivors.rst
 r0      routed      -0.682    -11.04    -0.138    0         0      3.827 (die)   r0_first_routed.rst
 r1      signoff     -0.682    -11.04    -0.138    0         0      3.827 (die)   r1_first_full.rst
+r2p     placed      +0.030    0         -0.719    not run   --     1.870         r2_frozen_rtl.rst
+r2      signoff     +0.036    0         +0.102    0         DRCN   3.840 (die)   r2_frozen_rtl.rst
 ======  ==========  ========  ========  ========  ========  =====  ============  ==========================
 
-All three placements ran the same flow (make reports) on 8 threads in about 9 minutes, with a core of
-3,608.6 by 1,031.9 um at 46.0% utilization at the floorplan.
+The placements p1 to p3 ran the same flow (make reports) on 8 threads in about 9 minutes, with a core of
+3,608.6 by 1,031.9 um at 46.0% utilization at the floorplan. Run r2 is the frozen RTL in the frozen outline
+(a core of 3,607.68 by 1,035.72 um), and its signoff row gives sign-off's figures on extracted wires with
+propagated clocks. Its placement (r2p) needed no setup repair. From r2 on, runs/signoff.csv holds the
+figures of the last whole sign-off run, and the check ``record`` holds later runs to them.
