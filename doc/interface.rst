@@ -91,7 +91,7 @@ address   register           type  reset       fields
 0x010     ``FRAME_COUNT``    RO    0           bits 15:0, frames completed, wraps
 0x014     ``FRAME_CYCLES``   RO    0           bits 23:0, cycles of the last frame
 0x018     ``SEARCH_CYCLES``  RO    0           bits 15:0, largest ``search_cycles`` of the last frame
-0x01C     ``ID``             RO    0x4D550008  bits 7:0 the lane count
+0x01C     ``ID``             RO    0x4D550006  bits 7:0 the lane count
 0x040+4u  ``DOPPLER[u]``     RW    0           bits 15:0, Doppler step of user ``u`` (``u`` = 0 to 15)
 0x400+4w  ``CODE[w]``        RW    x           bits 15:0, code word ``w`` (0 to 255), idle only
 0x800+8w  ``ESTIMATE[w]``    RW    x           bits 31:0 of channel-estimate word ``w`` (0 to 63), idle only

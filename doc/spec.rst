@@ -89,7 +89,7 @@ of each, and the energies at 10, 11 and 12 are about 40,960, 46,080 and 51,200. 
 rules out 11, and delay 10 is kept as well, because its only stronger neighbour (11) was not kept. With the
 amplitudes swapped the same two delays are kept.
 
-The hardware sees the delays in ascending order, eight at a time, and decides each delay seven delays
+The hardware sees the delays in ascending order, six at a time, and decides each delay seven delays
 later. Membership in ``S`` follows from neighbours alone. Let ``L(d)`` be true when ``d = 0``, when
 ``d - 1`` is not stronger than ``d``, or when ``L(d - 1)`` is false. Let ``k`` be the smallest number of
 at least 1 for which ``d + k > 255`` or ``d + k`` is not stronger than ``d + k - 1``. Then ``d`` is in ``S``
@@ -196,29 +196,51 @@ Search and combining passes
 ---------------------------
 
 The window network reads one even and one odd row each cycle, orders them by which bank holds the lower
-row, and hands lane ``l`` the 8 samples that start ``l`` samples after the pass's base delay. At 8 lanes
-it drives 15 samples (360 bits). In cycle ``c`` of a pass with base ``b`` the rows are ``b div 8 + c``
-and the next one, and the 16 ordered samples are rotated by ``b mod 8``. The lower row is in the even bank
-when ``b div 8 + c`` is even. For example, at base 0 in cycle 1 the rows are 1 (odd bank) and 2 (even
-bank), and lane 0 takes samples 8 to 15 of row 1.
+row and rotates the 16 ordered samples by ``r = b mod 8``, where ``b`` is the pass's base delay. It drives
+all 16 rotated samples (384 bits) to the lanes. In cycle ``c`` of a pass the rows are ``b div 8 + c`` and
+the next one, and the lower row is in the even bank when ``b div 8 + c`` is even. For example, at base 0
+in cycle 1 the rows are 1 (odd bank) and 2 (even bank), and lane 0 takes samples 8 to 15 of row 1.
 
-A search pass has base ``8q`` (``q`` = 0 to 31) and runs 64 cycles, one cycle per group of the pilot.
-Lane ``l`` correlates delay ``8q + l``. All lanes use the same four chips in a cycle, because each sees
-its own delay's group ``c``. The 32 passes of a user run back to back, so the pipeline fill is paid once
-per user. A user's search takes 2,048 read cycles plus the fill and the picker's last decisions and
-writes. ``search_cycles`` counts from the user's first residual read request to the picker's last
-channel-estimate write request, and must stay at or under 2,080.
+The build has 6 lanes (``LANES = 6``; the RTL and the model take 6 to 9). A search pass has base
+``b = 6p`` (``p`` = 0 to 42) and lane ``l`` correlates delay ``b + l``. For group ``c`` the lane needs
+samples ``r + l`` to ``r + l + 7`` of the row pair, which the pair holds when ``r + l <= 8``. The lane then
+takes the 8 rotated samples that start at ``l`` and is on time. When ``r + l > 8`` the lane is late: in
+cycle ``c`` it takes samples ``r + l - 8`` to ``r + l - 1`` of the same pair, which are its window for group
+``c - 1``, and signs them with the previous cycle's chips. A late lane skips cycle 0, and a pass with a late
+lane reads one more row pair (cycle 64), in which the on-time lanes are idle. One two-row read a cycle
+thus serves any lane count from 6 to 9 with at most one cycle of stagger, and no third row is held.
 
-A combining pass uses lane 0 alone, with the base at the path delay, for 960 cycles. Lanes 1 to 7 are
-gated off. The combiner takes lane 0's tree sum each cycle.
+===========  =====  ============  ===========  ======
+pass ``p``   ``r``  late lanes    read cycles  passes
+===========  =====  ============  ===========  ======
+0 mod 4      0      none          64           11
+1 mod 4      6      3, 4, 5       65           11
+2 mod 4      4      5             65           11
+3 mod 4      2      none          64           10
+===========  =====  ============  ===========  ======
 
-The build is fixed at 8 lanes (``LANES = 8``). With 8 lanes and search bases at multiples of 8, one row
-pair covers every lane, because the rotation needs ``r + LANES + 7 <= 16`` samples. Another lane count
-would need a third row and a prefetch cycle at some passes, and is not built. The trial synthesis gave
-44,030 cells at 8 lanes, of which a lane is about 2,090, so 6 or 7 lanes would come nearer the planned
-31,000 cells (about 39,900 and 42,000, estimated from the lane's count and not synthesized). They would
-need 43 or 37 passes, 2,752 or 2,368 cycles a user, against the search-time limit of 2,080. Only 8 or 9
-lanes meet that limit, and 8 is the smaller.
+A user's search is therefore 43 x 64 + 22 = 2,774 read cycles, and the 43 passes run back to back, so the
+pipeline fill is paid once per user. The last pass (base 252) also runs 65 cycles. Its lanes 4 and 5
+would test delays 256 and 257, which wrap in the 8-bit delay field, so they are kept out of the picker.
+``search_cycles`` counts from the user's first residual read request to the picker's last
+channel-estimate write request, and must stay at or under 2,806, which is the 2,774 read cycles and the
+same 32 cycles of fill as the 8-lane build.
+
+The rotation and each lane's late flag belong to the row pair that was requested. They travel with the
+request through the pin, access and read stages, because ``r`` changes at every pass boundary (0, 6, 4,
+2) while the last rows of the previous pass are still in flight. A late lane's chips are chosen ahead of
+its chip register, from its own copy of the previous cycle's chips, so that the sign-select and adder tree
+see no extra mux. A late lane's energy is ready one cycle after the on-time lanes' energies, and the picker
+takes the lanes in delay order, so its decisions are those of a picker that sees every delay in ascending
+order. The picker's assertion expects the on-time lanes' energies together and the late lanes' exactly one
+cycle later.
+
+A combining pass uses lane 0 alone, with the base at the path delay and ``r = d mod 8``, for 960 cycles.
+Lane 0 is never late. Lanes 1 to 5 are gated off. The combiner takes lane 0's tree sum each cycle.
+
+The lane count follows the sizing rule, which takes the count from 6 to 9 whose cell count comes nearest
+the planned 31,000 cells. The trial synthesis gave 44,030 cells at 8 lanes, about 2,090 of them a lane,
+so 6 lanes (about 39,900) is the nearest. The search-time limit scales with the lane count.
 
 Pipeline and timing budget
 --------------------------
@@ -270,9 +292,9 @@ never be issued, and the RTL asserts this.
 Throughput
 ~~~~~~~~~~
 
-A frame with four users takes about 4,100 cycles to load (one beat a cycle), 4 x 2,080 to search,
+A frame with four users takes about 4,100 cycles to load (one beat a cycle), 4 x 2,806 to search,
 4 x 4 x 960 to combine and 4 x 4 x 961 to regenerate, plus the fills and 60 soft symbols, which is about
-44,000 cycles or 0.38 ms. The registers ``FRAME_CYCLES`` and ``SEARCH_CYCLES`` report the measured figures,
+47,000 cycles or 0.41 ms. The registers ``FRAME_CYCLES`` and ``SEARCH_CYCLES`` report the measured figures,
 and the testbench prints them as ``FIGURE frame_cycles`` and ``FIGURE search_cycles``.
 
 Clocks, resets and test

@@ -5,7 +5,7 @@
 // with an error.
 
 module mud_apb_regs #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic         pclk,
   input  logic         apb_reset_n,

@@ -42,12 +42,14 @@ module mud_combiner (
   logic               control_clock;
   logic               input_clock;
   logic               product_clock;
+  logic               partial_clock;
   logic               derotate_clock;
   logic               symbol_clock;
   logic               hold_clock;
   logic               gain_clock;
   logic               factor_clock;
   logic               weighted_clock;
+  logic               weighted_sum_clock;
   logic               accumulate_clock;
   logic               ring_clock;
   logic               scale_clock;
@@ -59,15 +61,24 @@ module mud_combiner (
   logic               accept;
   logic               input_valid;
   logic               product_valid;
+  logic               partial_valid;
   logic               derotate_valid;
   logic signed [15:0] input_i;
   logic signed [15:0] input_q;
   logic signed [11:0] input_cosine;
   logic signed [11:0] input_sine;
-  logic signed [27:0] i_cosine;
-  logic signed [27:0] q_sine;
-  logic signed [27:0] q_cosine;
-  logic signed [27:0] i_sine;
+  logic signed [21:0] i_cosine_high;
+  logic signed [21:0] i_cosine_low;
+  logic signed [21:0] q_sine_high;
+  logic signed [21:0] q_sine_low;
+  logic signed [21:0] q_cosine_high;
+  logic signed [21:0] q_cosine_low;
+  logic signed [21:0] i_sine_high;
+  logic signed [21:0] i_sine_low;
+  logic signed [28:0] i_cosine_sum;
+  logic signed [28:0] q_sine_sum;
+  logic signed [28:0] q_cosine_sum;
+  logic signed [28:0] i_sine_sum;
   logic signed [28:0] wide_i;
   logic signed [28:0] wide_q;
   logic signed [11:0] derotated_i;
@@ -90,6 +101,8 @@ module mud_combiner (
   logic               update_factor;
   logic               update_i;
   logic               update_q;
+  logic               update_add;
+  logic               update_last;
   logic               update_rotate;
   logic signed [17:0] rounded_i;
   logic signed [17:0] rounded_q;
@@ -97,7 +110,9 @@ module mud_combiner (
   logic signed [11:0] gain_q;
   logic signed [17:0] factor_y;
   logic signed [11:0] factor_gain;
-  logic signed [29:0] weighted;
+  logic signed [23:0] weighted_high;
+  logic signed [23:0] weighted_low;
+  logic signed [33:0] weighted_sum;
   logic signed [33:0] accumulator;
   logic [14:0][33:0]  ring;
   logic signed [33:0] ring_head;
@@ -130,6 +145,7 @@ module mud_combiner (
     if (!reset_n) begin
       input_valid <= 1'b0;
       product_valid <= 1'b0;
+      partial_valid <= 1'b0;
       derotate_valid <= 1'b0;
       group <= '0;
       first_path_q <= 1'b0;
@@ -137,18 +153,23 @@ module mud_combiner (
       update_factor <= 1'b0;
       update_i <= 1'b0;
       update_q <= 1'b0;
+      update_add <= 1'b0;
+      update_last <= 1'b0;
       update_rotate <= 1'b0;
       gain_write <= 1'b0;
       pass_done <= 1'b0;
     end else begin
       input_valid <= accept;
       product_valid <= input_valid;
-      derotate_valid <= product_valid;
+      partial_valid <= product_valid;
+      derotate_valid <= partial_valid;
       update_gain <= derotate_valid & symbol_last;
       update_factor <= update_gain;
       update_i <= update_factor;
       update_q <= update_i;
-      update_rotate <= update_q;
+      update_add <= update_q;
+      update_last <= update_add;
+      update_rotate <= update_last;
       gain_write <= update_gain & (hold_symbol == 4'd0);
       pass_done <= update_rotate & (hold_symbol == 4'd14);
 
@@ -176,7 +197,8 @@ module mud_combiner (
     input_sine <= sine;
   end
 
-  // Derotation products
+  // Derotation products, each split into half products by the upper phasor bits (signed) and the lower six
+  // (unsigned). The rounding stage adds them.
   mud_clock_gate u_product_gate (
     .clk(clk),
     .enable(input_valid),
@@ -185,19 +207,38 @@ module mud_combiner (
   );
 
   always_ff @(posedge product_clock) begin
-    i_cosine <= input_i * input_cosine;
-    q_sine <= input_q * input_sine;
-    q_cosine <= input_q * input_cosine;
-    i_sine <= input_i * input_sine;
+    i_cosine_high <= input_i * signed'(input_cosine[11:6]);
+    i_cosine_low <= input_i * signed'({1'b0, input_cosine[5:0]});
+    q_sine_high <= input_q * signed'(input_sine[11:6]);
+    q_sine_low <= input_q * signed'({1'b0, input_sine[5:0]});
+    q_cosine_high <= input_q * signed'(input_cosine[11:6]);
+    q_cosine_low <= input_q * signed'({1'b0, input_cosine[5:0]});
+    i_sine_high <= input_i * signed'(input_sine[11:6]);
+    i_sine_low <= input_i * signed'({1'b0, input_sine[5:0]});
+  end
+
+  // Whole products
+  mud_clock_gate u_partial_gate (
+    .clk(clk),
+    .enable(product_valid),
+    .test_enable(test_mode),
+    .gated_clock(partial_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
+    i_cosine_sum <= (29'(i_cosine_high) <<< 6) + 29'(i_cosine_low);
+    q_sine_sum <= (29'(q_sine_high) <<< 6) + 29'(q_sine_low);
+    q_cosine_sum <= (29'(q_cosine_high) <<< 6) + 29'(q_cosine_low);
+    i_sine_sum <= (29'(i_sine_high) <<< 6) + 29'(i_sine_low);
   end
 
   // Rounding and saturation
-  assign wide_i = 29'(i_cosine) + 29'(q_sine) + 29'sd8192;
-  assign wide_q = 29'(q_cosine) - 29'(i_sine) + 29'sd8192;
+  assign wide_i = i_cosine_sum + q_sine_sum + 29'sd8192;
+  assign wide_q = q_cosine_sum - i_sine_sum + 29'sd8192;
 
   mud_clock_gate u_derotate_gate (
     .clk(clk),
-    .enable(product_valid),
+    .enable(partial_valid),
     .test_enable(test_mode),
     .gated_clock(derotate_clock)
   );
@@ -269,6 +310,9 @@ module mud_combiner (
     factor_gain <= update_factor ? gain_i : gain_q;
   end
 
+  // Each weighted sum is split into half products by the upper gain bits (signed) and the lower six (unsigned),
+  // which are added in the next cycle. The accumulator is loaded with the head of the ring, or zero on the first
+  // path, and then adds the I and the Q products, so that the ring takes a finished sum.
   mud_clock_gate u_weighted_gate (
     .clk(clk),
     .enable(update_i | update_q),
@@ -277,24 +321,40 @@ module mud_combiner (
   );
 
   always_ff @(posedge weighted_clock) begin
-    weighted <= factor_y * factor_gain;
+    weighted_high <= factor_y * signed'(factor_gain[11:6]);
+    weighted_low <= factor_y * signed'({1'b0, factor_gain[5:0]});
+  end
+
+  mud_clock_gate u_weighted_sum_gate (
+    .clk(clk),
+    .enable(update_q | update_add),
+    .test_enable(test_mode),
+    .gated_clock(weighted_sum_clock)
+  );
+
+  always_ff @(posedge weighted_sum_clock) begin
+    weighted_sum <= (34'(weighted_high) <<< 6) + 34'(weighted_low);
   end
 
   mud_clock_gate u_accumulate_gate (
     .clk(clk),
-    .enable(update_q),
+    .enable(update_i | update_add | update_last),
     .test_enable(test_mode),
     .gated_clock(accumulate_clock)
   );
 
   always_ff @(posedge accumulate_clock) begin
-    accumulator <= (first_path_q ? 34'sd0 : ring_head) + 34'(weighted);
+    if (update_i) begin
+      accumulator <= first_path_q ? 34'sd0 : ring_head;
+    end else begin
+      accumulator <= accumulator + weighted_sum;
+    end
   end
 
   // Z ring
   assign ring_head = ring[0];
   assign ring_rotate = update_rotate | (emit_state == EMIT_ROTATE);
-  assign ring_tail = update_rotate ? accumulator + 34'(weighted) : ring_head;
+  assign ring_tail = update_rotate ? accumulator : ring_head;
 
   mud_clock_gate u_ring_gate (
     .clk(clk),

@@ -1,7 +1,9 @@
-// Correlator lane for one delay hypothesis. The lane input register takes the lane's 8 samples with their tags,
-// the chips that come with them set each sample's sign, and the adder tree sum is registered. The coherent
-// accumulator adds the 8 tree sums of a block in a single-cycle loop. At the end of each block its |I| + |Q|
-// is added to the pass energy, which is presented with a one-cycle pulse after the pass's last block.
+// Correlator lane for one delay hypothesis. The lane input register takes the lane's 8 samples, the chips that
+// set each sample's sign and the tags of the group, and the adder tree sum is registered. A lane that is late in
+// the pass takes the other half of the window, which holds its previous group, and signs it with the previous
+// cycle's chips, kept in a copy of its own, so the choice is made ahead of the input register and the tree sees
+// no extra logic. The coherent accumulator adds the 8 tree sums of a block in a single-cycle loop, and the
+// |I| + |Q| of each block is summed into the pass energy, which is presented with a one-cycle pulse.
 
 module mud_lane (
   input  logic               clk,
@@ -9,11 +11,18 @@ module mud_lane (
   input  logic               test_mode,
   input  logic               enable,
   input  logic [191:0]       window,
+  input  logic [191:0]       late_window,
   input  logic               valid,
+  input  logic               late_capture,
+  input  logic               late_next,
   input  logic               block_first,
   input  logic               block_last,
   input  logic               pass_first,
   input  logic               pass_last,
+  input  logic               previous_block_first,
+  input  logic               previous_block_last,
+  input  logic               previous_pass_first,
+  input  logic               previous_pass_last,
   input  logic [3:0]         chips,
   output logic signed [15:0] tree_i,
   output logic signed [15:0] tree_q,
@@ -26,32 +35,39 @@ module mud_lane (
   logic               window_clock;
   logic               tree_clock;
   logic               coherent_clock;
+  logic               late_clock;
+  logic               magnitude_clock;
   logic               energy_sum_clock;
   logic               energy_clock;
 
+  logic               late;
+  logic [7:0]         late_sample;
   logic               running;
+  logic               taken;
   logic               window_load;
   logic               tree_load;
   logic               coherent_load;
+  logic               magnitude_load;
   logic               energy_sum_load;
   logic               energy_load;
 
+  logic [3:0]         previous_chips;
+  logic [3:0]         lane_chips;
+  logic [3:0]         lane_negate_count;
   logic               window_valid_q;
   logic [191:0]       window_q;
-  logic [3:0]         chips_q;
+  logic [3:0]         negate_count;
   logic               window_block_first_q;
   logic               window_block_last_q;
   logic               window_pass_first_q;
   logic               window_pass_last_q;
 
-  logic [7:0]         negate;
   logic signed [11:0] term_i [8];
   logic signed [11:0] term_q [8];
   logic signed [12:0] pair_i [4];
   logic signed [12:0] pair_q [4];
   logic signed [13:0] quad_i [2];
   logic signed [13:0] quad_q [2];
-  logic [3:0]         negate_count;
   logic signed [15:0] tree_sum_i;
   logic signed [15:0] tree_sum_q;
   logic               tree_block_first_q;
@@ -68,16 +84,23 @@ module mud_lane (
   logic [19:0]        inverted_i;
   logic [19:0]        inverted_q;
   logic [20:0]        magnitude;
+  logic               magnitude_valid;
+  logic [20:0]        magnitude_q;
+  logic               magnitude_pass_first_q;
+  logic               magnitude_pass_last_q;
   logic [23:0]        energy_sum;
   logic [23:0]        energy_next;
 
-  // A lane finishes the work in its pipeline after enable falls, then its clocks stop
-  assign running = enable | window_valid_q | tree_valid | block_done_q | energy_valid;
-  assign window_load = enable & valid;
+  // A lane finishes the work in its pipeline after enable falls, then its clocks stop. A late lane skips the
+  // first cycle of a pass, and an on-time lane the extra last cycle.
+  assign running = enable | window_valid_q | tree_valid | block_done_q | magnitude_valid | energy_valid;
+  assign taken = late ? ~pass_first : ~previous_pass_last;
+  assign window_load = enable & valid & taken;
   assign tree_load = window_valid_q;
   assign coherent_load = tree_valid;
-  assign energy_sum_load = block_done_q;
-  assign energy_load = block_done_q & block_pass_last_q;
+  assign magnitude_load = block_done_q;
+  assign energy_sum_load = magnitude_valid;
+  assign energy_load = magnitude_valid & magnitude_pass_last_q;
 
   // Valid pipeline
   mud_clock_gate u_control_gate (
@@ -92,12 +115,58 @@ module mud_lane (
       window_valid_q <= 1'b0;
       tree_valid <= 1'b0;
       block_done_q <= 1'b0;
+      magnitude_valid <= 1'b0;
       energy_valid <= 1'b0;
     end else begin
       window_valid_q <= window_load;
       tree_valid <= window_valid_q;
       block_done_q <= tree_valid & tree_block_last_q;
-      energy_valid <= block_done_q & block_pass_last_q;
+      magnitude_valid <= block_done_q;
+      energy_valid <= magnitude_valid & magnitude_pass_last_q;
+    end
+  end
+
+  // Late flag of the row pair, in copies. The flag of the pair in the window network is taken when the pair is
+  // captured, and one copy for each sample and one for the control keep each flip-flop to about 24 selects.
+  // A single flag drove about 300 selects from the scheduler, across the strip.
+  mud_clock_gate u_late_gate (
+    .clk(clk),
+    .enable(late_capture),
+    .test_enable(test_mode),
+    .gated_clock(late_clock)
+  );
+
+  for (genvar k = 0; k < 8; k++) begin : gen_late
+    (* keep *) logic late_q;
+
+    always_ff @(posedge late_clock) begin
+      late_q <= late_next;
+    end
+
+    assign late_sample[k] = late_q;
+  end
+
+  (* keep *) logic late_control_q;
+
+  always_ff @(posedge late_clock) begin
+    late_control_q <= late_next;
+  end
+
+  assign late = late_control_q;
+
+  // Previous cycle's chips. Search reads run back to back, so in every cycle that a late lane takes a window,
+  // the cycle before it carried a read of the same search.
+  always_ff @(posedge control_clock) begin
+    previous_chips <= chips;
+  end
+
+  // Chips of the group taken
+  assign lane_chips = late ? previous_chips : chips;
+
+  always_comb begin
+    lane_negate_count = '0;
+    for (int k = 0; k < 8; k++) begin
+      lane_negate_count = lane_negate_count + 4'(lane_chips[k / 2]);
     end
   end
 
@@ -110,25 +179,34 @@ module mud_lane (
   );
 
   always_ff @(posedge window_clock) begin
-    window_q <= window;
-    chips_q <= chips;
-    window_block_first_q <= block_first;
-    window_block_last_q <= block_last;
-    window_pass_first_q <= pass_first;
-    window_pass_last_q <= pass_last;
-  end
-
-  // Code sign select
-  always_comb begin
     for (int k = 0; k < 8; k++) begin
-      negate[k] = chips_q[k / 2];
-      term_i[k] = window_q[24*k + 12 +: 12] ^ {12{negate[k]}};
-      term_q[k] = window_q[24*k +: 12] ^ {12{negate[k]}};
+      window_q[24*k +: 24] <= late_sample[k] ? late_window[24*k +: 24] : window[24*k +: 24];
     end
+    negate_count <= lane_negate_count;
+    window_block_first_q <= late ? previous_block_first : block_first;
+    window_block_last_q <= late ? previous_block_last : block_last;
+    window_pass_first_q <= late ? previous_pass_first : pass_first;
+    window_pass_last_q <= late ? previous_pass_last : pass_last;
   end
 
-  // Adder tree. A negated sample is its inversion plus one. The eight ones are counted and added at the last
-  // level, and the tree is written out level by level so that synthesis keeps it balanced.
+  // Sign select copies. Each sample has one copy of its chip for I and one for Q, so that a flip-flop drives 12
+  // sign-select inputs. The copies carry the keep attribute so that synthesis does not merge them, because in
+  // sign-off run r2 the slowest lane path started at the lane's shared chip register and its buffer tree.
+  for (genvar k = 0; k < 8; k++) begin : gen_sign
+    (* keep *) logic negate_i_q;
+    (* keep *) logic negate_q_q;
+
+    always_ff @(posedge window_clock) begin
+      negate_i_q <= lane_chips[k / 2];
+      negate_q_q <= lane_chips[k / 2];
+    end
+
+    assign term_i[k] = window_q[24*k + 12 +: 12] ^ {12{negate_i_q}};
+    assign term_q[k] = window_q[24*k +: 12] ^ {12{negate_q_q}};
+  end
+
+  // Adder tree. A negated sample is its inversion plus one. The ones are counted ahead of the input register and
+  // added at the last level, and the tree is written out level by level so that synthesis keeps it balanced.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       pair_i[k] = 13'(term_i[2*k]) + 13'(term_i[2*k + 1]);
@@ -137,10 +215,6 @@ module mud_lane (
     for (int k = 0; k < 2; k++) begin
       quad_i[k] = 14'(pair_i[2*k]) + 14'(pair_i[2*k + 1]);
       quad_q[k] = 14'(pair_q[2*k]) + 14'(pair_q[2*k + 1]);
-    end
-    negate_count = '0;
-    for (int k = 0; k < 8; k++) begin
-      negate_count = negate_count + 4'(negate[k]);
     end
     tree_sum_i = 16'(quad_i[0]) + 16'(quad_i[1]) + 16'(negate_count);
     tree_sum_q = 16'(quad_q[0]) + 16'(quad_q[1]) + 16'(negate_count);
@@ -181,7 +255,21 @@ module mud_lane (
   assign inverted_i = coherent_i ^ {20{coherent_i[19]}};
   assign inverted_q = coherent_q ^ {20{coherent_q[19]}};
   assign magnitude = 21'(inverted_i) + 21'(inverted_q) + 21'(coherent_i[19]) + 21'(coherent_q[19]);
-  assign energy_next = (block_pass_first_q ? 24'd0 : energy_sum) + 24'(magnitude);
+
+  mud_clock_gate u_magnitude_gate (
+    .clk(clk),
+    .enable(magnitude_load),
+    .test_enable(test_mode),
+    .gated_clock(magnitude_clock)
+  );
+
+  always_ff @(posedge magnitude_clock) begin
+    magnitude_q <= magnitude;
+    magnitude_pass_first_q <= block_pass_first_q;
+    magnitude_pass_last_q <= block_pass_last_q;
+  end
+
+  assign energy_next = (magnitude_pass_first_q ? 24'd0 : energy_sum) + 24'(magnitude_q);
 
   mud_clock_gate u_energy_sum_gate (
     .clk(clk),

@@ -1,11 +1,12 @@
-// Path picker. The lanes deliver the energies of a pass together, and the picker takes them one delay a cycle in
-// ascending order, deciding each delay seven steps later from its left flag L and the rising run to its right.
-// Kept delays enter a list of four sorted by strength, and after delay 255 the list is written to the channel
-// estimates strongest first. At the rank phase a selection over the searched users orders them by the sum of
-// their four stored energies.
+// Path picker. The on-time lanes of a pass deliver their energies together and the late lanes one cycle later,
+// and the picker takes them one delay a cycle in lane order, which is ascending delay, deciding each delay seven
+// steps later from its left flag L and the rising run to its right. Delays past 255 are not taken. Kept delays
+// enter a list of four sorted by strength, and after delay 255 the list is written to the channel estimates
+// strongest first. At the rank phase a selection over the searched users orders them by the sum of their four
+// stored energies.
 
 module mud_path_picker #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic               clk,
   input  logic               reset_n,
@@ -28,6 +29,7 @@ module mud_path_picker #(
   output logic [4:0]         rank_count
 );
 
+  localparam int LANE_BITS = $clog2(LANES);
   localparam int LOOKAHEAD = 7;
   localparam int LAST_DELAY = 255;
   localparam int LAST_STEP = LAST_DELAY + LOOKAHEAD;
@@ -43,7 +45,10 @@ module mud_path_picker #(
 
   // Energy input
   logic        loading;
-  logic [2:0]  load_lane;
+  logic [LANE_BITS-1:0] load_lane;
+  logic [8:0]  load_delay;
+  logic [LANES-1:0] late_lanes;
+  logic [LANES-1:0] load_late_lanes;
   logic        input_valid;
   logic [23:0] input_energy;
   logic        burst;
@@ -104,32 +109,46 @@ module mud_path_picker #(
     search_user <= user;
   end
 
-  // Every lane sees the same tags, so their energies arrive in the same cycle
+  // Lane 0 is never late, so its energy starts the burst of a pass. The base delay b of the pass is the step
+  // count when the burst starts, and lane l is late when (b mod 8) + l > 8.
   assign burst = enable & energy_valid[0];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      late_lanes[l] = int'(delay[2:0]) + l > 8;
+      load_late_lanes[l] = int'(3'(load_delay[2:0] - 3'd1)) + l > 8;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      assert (!enable || energy_valid == '0 || energy_valid == '1)
-        else $error("lane energies arrived in different cycles");
+      assert (!enable || (burst ? energy_valid == ~late_lanes
+                          : loading && load_lane == 1 ? energy_valid == load_late_lanes
+                          : energy_valid == '0))
+        else $error("lane energies arrived outside their cycles, on-time lanes first and late lanes one later");
       assert (!(kept && insert_valid))
         else $error("adjacent delays kept");
     end
   end
 
-  // Energy input, a lane a cycle
+  // Energy input, a lane a cycle. A late lane is read at least one cycle after the burst, when its energy has
+  // arrived, and lanes past delay 255 in the last pass are not read.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       loading <= 1'b0;
       load_lane <= '0;
+      load_delay <= '0;
       input_valid <= 1'b0;
     end else begin
       input_valid <= burst | loading;
       if (burst) begin
-        loading <= 1'b1;
-        load_lane <= 3'd1;
+        loading <= delay != 9'(LAST_DELAY);
+        load_lane <= LANE_BITS'(1);
+        load_delay <= delay + 9'd1;
       end else if (loading) begin
-        loading <= load_lane != 3'(LANES - 1);
-        load_lane <= load_lane + 3'd1;
+        loading <= load_lane != LANE_BITS'(LANES - 1) && load_delay != 9'(LAST_DELAY);
+        load_lane <= load_lane + LANE_BITS'(1);
+        load_delay <= load_delay + 9'd1;
       end
     end
   end

@@ -1,7 +1,8 @@
 // Regenerator. For one path at a time it reads the residual a row a cycle and writes each row back five cycles
-// after its read edge. The term of each group is the path gain times the group's phasor. A row takes the term of
-// its own group, and its first r = delay mod 8 samples take the previous group's. Each sample adds its term,
-// subtracts it or is left alone, by its chip, its symbol's decision and whether it lies in the path.
+// after its read edge. The term of each group is the path gain times the group's phasor, which we take from a
+// local copy of the NCO output. A row takes the term of its own group, and its first r = delay mod 8 samples take
+// the previous group's. Each sample adds its term, subtracts it or is left alone, by its chip, its symbol's
+// decision and whether it lies in the path.
 
 module mud_regenerator (
   input  logic               clk,
@@ -34,6 +35,7 @@ module mud_regenerator (
   localparam int HAZARD_DEPTH = 5;
 
   logic               path_clock;
+  logic               select_clock;
   logic               term_clock;
   logic               contribution_clock;
   logic               subtract_clock;
@@ -41,14 +43,22 @@ module mud_regenerator (
   // Path
   logic signed [11:0] gain_i;
   logic signed [11:0] gain_q;
+  logic [2:0]         offset;
+  logic               select_load;
   logic [7:0]         previous_select;
   logic [7:0][1:0]    chip_select;
 
   // Term pipeline
-  logic signed [23:0] i_cosine;
-  logic signed [23:0] q_sine;
-  logic signed [23:0] i_sine;
-  logic signed [23:0] q_cosine;
+  logic signed [11:0] cosine_q;
+  logic signed [11:0] sine_q;
+  logic signed [17:0] i_cosine_high;
+  logic signed [17:0] i_cosine_low;
+  logic signed [17:0] q_sine_high;
+  logic signed [17:0] q_sine_low;
+  logic signed [17:0] i_sine_high;
+  logic signed [17:0] i_sine_low;
+  logic signed [17:0] q_cosine_high;
+  logic signed [17:0] q_cosine_low;
   logic signed [24:0] wide_i;
   logic signed [24:0] wide_q;
   logic signed [11:0] term_i;
@@ -91,9 +101,22 @@ module mud_regenerator (
   always_ff @(posedge path_clock) begin
     gain_i <= path_gain[11:0];
     gain_q <= path_gain[23:12];
+    offset <= path_offset;
+  end
+
+  // The selects are decoded a cycle after the start, from the offset's own register, because the channel
+  // estimate arrives late in its cycle. They are ready three cycles before the first row of the pass needs them.
+  mud_clock_gate u_select_gate (
+    .clk(clk),
+    .enable(select_load),
+    .test_enable(test_mode),
+    .gated_clock(select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
     for (int k = 0; k < 8; k++) begin
-      previous_select[k] <= 3'(k) < path_offset;
-      chip_select[k] <= 2'((3'(k) - path_offset) >> 1);
+      previous_select[k] <= 3'(k) < offset;
+      chip_select[k] <= 2'((3'(k) - offset) >> 1);
     end
   end
 
@@ -105,18 +128,30 @@ module mud_regenerator (
     .gated_clock(term_clock)
   );
 
+  // The phasor is copied next to the multipliers, so that the wire from the NCO does not lie in front of them.
+  // The copy costs no cycle, because the term is rounded and saturated straight into the contribution register.
+  // Each product is split into half products by the upper phasor bits (signed) and the lower six (unsigned).
   always_ff @(posedge term_clock) begin
-    i_cosine <= gain_i * cosine;
-    q_sine <= gain_q * sine;
-    i_sine <= gain_i * sine;
-    q_cosine <= gain_q * cosine;
-    term_i <= saturate_12(16'(wide_i >>> 11));
-    term_q <= saturate_12(16'(wide_q >>> 11));
+    cosine_q <= cosine;
+    sine_q <= sine;
+    i_cosine_high <= gain_i * signed'(cosine_q[11:6]);
+    i_cosine_low <= gain_i * signed'({1'b0, cosine_q[5:0]});
+    q_sine_high <= gain_q * signed'(sine_q[11:6]);
+    q_sine_low <= gain_q * signed'({1'b0, sine_q[5:0]});
+    i_sine_high <= gain_i * signed'(sine_q[11:6]);
+    i_sine_low <= gain_i * signed'({1'b0, sine_q[5:0]});
+    q_cosine_high <= gain_q * signed'(cosine_q[11:6]);
+    q_cosine_low <= gain_q * signed'({1'b0, cosine_q[5:0]});
     chips_current <= chips;
   end
 
-  assign wide_i = 25'(i_cosine) - 25'(q_sine) + 25'sd1024;
-  assign wide_q = 25'(i_sine) + 25'(q_cosine) + 25'sd1024;
+  // Rounded and saturated term
+  assign wide_i = (25'(i_cosine_high) <<< 6) + 25'(i_cosine_low) - (25'(q_sine_high) <<< 6) - 25'(q_sine_low)
+                + 25'sd1024;
+  assign wide_q = (25'(i_sine_high) <<< 6) + 25'(i_sine_low) + (25'(q_cosine_high) <<< 6) + 25'(q_cosine_low)
+                + 25'sd1024;
+  assign term_i = saturate_12(16'(wide_i >>> 11));
+  assign term_q = saturate_12(16'(wide_q >>> 11));
 
   // Sample operations
   assign decision_of_group = {1'b0, decisions};
@@ -139,9 +174,11 @@ module mud_regenerator (
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      select_load <= 1'b0;
       contribution_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
+      select_load <= enable & pass_start;
       contribution_valid <= enable & row_valid;
       write_valid <= contribution_valid;
     end
@@ -164,8 +201,18 @@ module mud_regenerator (
   end
 
   // Subtract and saturate into the write-back request. The row is taken from its read register a cycle after
-  // the contribution, which holds it still, because its bank is read again only every other cycle.
-  assign samples = contribution_row[0] ? read_odd_q : read_even_q;
+  // the contribution, which holds it still, because its bank is read again only every other cycle. Each sample
+  // has its own copy of the bank select, kept apart in synthesis, so that one flip-flop drives 24 mux inputs
+  // and not 192.
+  for (genvar k = 0; k < 8; k++) begin : gen_bank_select
+    (* keep *) logic odd_q;
+
+    always_ff @(posedge contribution_clock) begin
+      odd_q <= row[0];
+    end
+
+    assign samples[24*k +: 24] = odd_q ? read_odd_q[24*k +: 24] : read_even_q[24*k +: 24];
+  end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin

@@ -1,11 +1,12 @@
 // Scheduler. It steps the frame through load, search, rank and detect, issues the read passes over the residual
-// banks and carries each request's tags down the pipeline to the cycle in which the window network, the lanes,
-// the code store, the NCO and the regenerator need them. It multiplexes the bank requests of the sample writer,
-// the read passes and the regenerator, and the channel-estimate requests of APB, the picker, the combiner and its
-// own pass setup, and it lets the pipeline drain between passes. It also times the frame and each user's search.
+// banks and carries each request's tags, rotation and late lanes down the pipeline to the cycle in which the
+// window network, the lanes, the code store, the NCO and the regenerator need them. A search runs passes of LANES
+// delays back to back, each 64 cycles long, or 65 when a lane is late at the pass's rotation. It multiplexes the
+// bank and channel-estimate requests of the units, lets the pipeline drain between phases, and times the frame
+// and each user's search.
 
 module mud_scheduler #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -48,10 +49,15 @@ module mud_scheduler #(
 
   output logic [LANES-1:0] lane_enable,
   output logic             lane_valid,
+  output logic [LANES-1:0] lane_late_next,
   output logic             block_first,
   output logic             block_last,
   output logic             pass_first,
   output logic             pass_last,
+  output logic             previous_block_first,
+  output logic             previous_block_last,
+  output logic             previous_pass_first,
+  output logic             previous_pass_last,
 
   output logic             picker_enable,
   output logic             user_start,
@@ -138,7 +144,8 @@ module mud_scheduler #(
     STEP_DONE
   } step_t;
 
-  localparam int SEARCH_READS = 2048;
+  localparam int PASSES = (256 + LANES - 1) / LANES;
+  localparam int LAST_BASE = (PASSES - 1) * LANES;
   localparam int COMBINE_READS = 960;
   localparam int REGEN_READS = 961;
   localparam int SEARCH_DRAIN_CYCLES = 4;
@@ -152,6 +159,7 @@ module mud_scheduler #(
   logic         search_record_clock;
   logic         user_clock;
   logic         delay_clock;
+  logic         base_clock;
   logic         result_clock;
   logic         issue_clock;
   logic         stage1_clock;
@@ -165,6 +173,11 @@ module mud_scheduler #(
   logic [10:0]  counter;
   logic [2:0]   drain;
   logic [7:0]   delay;
+  logic [7:0]   pass_base;
+  logic [LANES-1:0] pass_late;
+  logic         pass_end;
+  logic         pass_step;
+  logic         search_first_read;
   logic [15:0]  remaining;
   logic         code_loaded;
   logic         picker_pending;
@@ -188,18 +201,24 @@ module mud_scheduler #(
   logic         issue_regen;
   logic [9:0]   issue_count;
   logic [9:0]   issue_row;
+  logic [2:0]   issue_rotation;
+  logic [LANES-1:0] issue_late;
   logic         stage1_valid;
   logic         stage1_search;
   logic         stage1_combine;
   logic         stage1_regen;
   logic [9:0]   stage1_count;
   logic [9:0]   stage1_row;
+  logic [2:0]   stage1_rotation;
+  logic [LANES-1:0] stage1_late;
   logic         stage2_valid;
   logic         stage2_search;
   logic         stage2_combine;
   logic         stage2_regen;
   logic [9:0]   stage2_count;
   logic [9:0]   stage2_row;
+  logic [2:0]   stage2_rotation;
+  logic [LANES-1:0] stage2_late;
   logic         stage3_valid;
   logic         stage3_search;
   logic         stage3_combine;
@@ -283,15 +302,41 @@ module mud_scheduler #(
     end
   end
 
+  // Late lanes of the search pass. Lane l tests delay b + l, which needs samples r + l to r + l + 7 of the row
+  // pair, so it is late when r + l > 8 and reads one row pair behind. A lane that no pass base makes late is tied
+  // on time, so that its late selects are not built.
+  function automatic logic [LANES-1:0] lanes_ever_late();
+    logic [LANES-1:0] result;
+    result = '0;
+    for (int p = 0; p < PASSES; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if ((LANES * p) % 8 + l > 8) begin
+          result[l] = 1'b1;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  localparam logic [LANES-1:0] EVER_LATE = lanes_ever_late();
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      pass_late[l] = EVER_LATE[l] && int'(pass_base[2:0]) + l > 8;
+    end
+  end
+
   // Read passes
   assign read_search = step == STEP_SEARCH_READ;
   assign read_combine = step == STEP_COMBINE_READ;
   assign reading = read_search || read_combine || step == STEP_REGEN_READ;
-  assign read_last = read_search ? counter == 11'(SEARCH_READS - 1)
+  assign pass_end = counter == (|pass_late ? 11'd64 : 11'd63);
+  assign pass_step = read_search && pass_end;
+  assign read_last = read_search ? pass_end && pass_base == 8'(LAST_BASE)
                    : read_combine ? counter == 11'(COMBINE_READS - 1)
                    : counter == 11'(REGEN_READS - 1);
-  assign read_base = read_search ? 10'(counter[10:6]) : 10'(delay[7:3]);
-  assign read_offset = read_search ? 10'(counter[5:0]) : counter[9:0];
+  assign read_base = read_search ? 10'(pass_base[7:3]) : 10'(delay[7:3]);
+  assign read_offset = counter[9:0];
 
   // Frame sequence
   always_ff @(posedge clk or negedge reset_n) begin
@@ -316,7 +361,7 @@ module mud_scheduler #(
         picker_pending <= 1'b0;
       end
 
-      if (reading) begin
+      if (reading && !pass_step) begin
         counter <= counter + 11'd1;
       end else begin
         counter <= '0;
@@ -502,19 +547,29 @@ module mud_scheduler #(
     end
   end
 
-  // Base delay of the pass
+  // Path delay of a combining or regeneration pass
   mud_clock_gate u_delay_gate (
     .clk(clk),
-    .enable(user_start || nco_start),
+    .enable(nco_start),
     .test_enable(test_mode),
     .gated_clock(delay_clock)
   );
 
   always_ff @(posedge delay_clock) begin
-    delay <= user_start ? 8'd0 : estimates_read_data[7:0];
+    delay <= estimates_read_data[7:0];
   end
 
-  assign rotation = delay[2:0];
+  // Base delay of the search pass
+  mud_clock_gate u_base_gate (
+    .clk(clk),
+    .enable(user_start || pass_step),
+    .test_enable(test_mode),
+    .gated_clock(base_clock)
+  );
+
+  always_ff @(posedge base_clock) begin
+    pass_base <= user_start ? 8'd0 : pass_base + 8'(LANES);
+  end
 
   // Issue registers
   always_ff @(posedge clk or negedge reset_n) begin
@@ -546,6 +601,8 @@ module mud_scheduler #(
     issue_regen <= step == STEP_REGEN_READ;
     issue_count <= counter[9:0];
     issue_row <= read_base + read_offset;
+    issue_rotation <= read_search ? pass_base[2:0] : delay[2:0];
+    issue_late <= read_search ? pass_late : '0;
   end
 
   mud_clock_gate u_stage1_gate (
@@ -561,6 +618,8 @@ module mud_scheduler #(
     stage1_regen <= issue_regen;
     stage1_count <= issue_count;
     stage1_row <= issue_row;
+    stage1_rotation <= issue_rotation;
+    stage1_late <= issue_late;
   end
 
   mud_clock_gate u_stage2_gate (
@@ -576,6 +635,8 @@ module mud_scheduler #(
     stage2_regen <= stage1_regen;
     stage2_count <= stage1_count;
     stage2_row <= stage1_row;
+    stage2_rotation <= stage1_rotation;
+    stage2_late <= stage1_late;
   end
 
   mud_clock_gate u_stage3_gate (
@@ -599,17 +660,23 @@ module mud_scheduler #(
   assign read_even_address = issue_row[9:1] + 9'(issue_row[0]);
   assign read_odd_address = issue_row[9:1];
 
-  // Window network in q+2
+  // Window network in q+2. Its select copies hold the rotation in q+3, and the lanes' copies the late flags.
   assign capture = stage2_valid;
   assign even_lower = ~stage2_row[0];
+  assign rotation = stage2_rotation;
 
-  // Lane tags in q+3. The regenerator takes its chips a cycle ahead of the lanes, because it needs them in
-  // q+3.
+  // Lane tags in q+3, for group c of an on-time lane and group c - 1 of a late one. The regenerator takes its
+  // chips a cycle ahead of the lanes, because it needs them in q+3.
   assign lane_valid = stage3_valid & ~stage3_regen;
+  assign lane_late_next = stage2_late;
   assign block_first = stage3_count[2:0] == 3'd0;
   assign block_last = stage3_count[2:0] == 3'd7;
-  assign pass_first = stage3_search & (stage3_count[5:0] == 6'd0);
-  assign pass_last = stage3_search & (stage3_count[5:0] == 6'd63);
+  assign pass_first = stage3_search & (stage3_count[6:0] == 7'd0);
+  assign pass_last = stage3_search & (stage3_count[6:0] == 7'd63);
+  assign previous_block_first = stage3_count[2:0] == 3'd1;
+  assign previous_block_last = stage3_count[2:0] == 3'd0;
+  assign previous_pass_first = stage3_search & (stage3_count[6:0] == 7'd1);
+  assign previous_pass_last = stage3_search & (stage3_count[6:0] == 7'd64);
   assign chip_group = stage1_regen ? stage1_count[5:0] : stage3_count[5:0];
   assign row_valid = stage3_valid & stage3_regen;
   assign row = stage3_row;
@@ -655,7 +722,8 @@ module mud_scheduler #(
 
   // Frame and search timers. Both count their first and last cycle and hold at their largest value.
   assign frame_timing = first_transfer || (phase != 3'd0 && frame_timer != '1);
-  assign search_timing = (read_search && counter == '0) || (picker_pending && search_timer != '1);
+  assign search_first_read = read_search && counter == '0 && pass_base == '0;
+  assign search_timing = search_first_read || (picker_pending && search_timer != '1);
   assign search_record = entering_search || (picker_done && search_timer > search_longest);
 
   mud_clock_gate u_frame_timer_gate (
@@ -685,7 +753,7 @@ module mud_scheduler #(
   always_ff @(posedge search_timer_clock or negedge reset_n) begin
     if (!reset_n) begin
       search_timer <= '0;
-    end else if (read_search && counter == '0) begin
+    end else if (search_first_read) begin
       search_timer <= 16'd1;
     end else begin
       search_timer <= search_timer + 16'd1;

@@ -1,29 +1,26 @@
 // Window network between the residual banks and the lanes. A capture loads one row of each bank into the read
-// registers against the macro data pins, together with the bank order and the rotation of the cycle. In the
-// next cycle the 16 samples are put in row order, rotated by the base delay, and window sample j goes to lanes
-// j-7 to j. The rotation is held one-hot, so that only a 2:1 mux and an 8-input AND-OR lie between the
-// registers and the lane input registers.
+// registers against the macro data pins, together with the bank order and the rotation of the request. In the
+// next cycle the 16 samples are put in row order and rotated by the base delay, so that window sample j is
+// ordered sample (j + r) mod 16. All 16 window samples go to the lane cluster, where each lane takes its own 8.
 //
 // The bank order and the rotation are registered in copies: one bank-order register for each pair of row
-// positions k and k + 8 (48 mux selects), and one rotation register for each window sample (24 AND inputs a
-// bit). A single pair drove about 360 mux inputs over the strip, and its buffer tree missed setup by 0.68 ns
-// and the slew limit after routing (sign-off run r1). The copies carry the keep attribute, which synthesis
-// holds on their flops, so that they are not merged back into one.
+// positions k and k + 8 (48 mux selects), and one one-hot rotation register for each window sample (24 AND
+// inputs a bit). A single pair drove about 360 mux inputs over the strip, and its buffer tree missed setup by
+// 0.68 ns and the slew limit after routing (sign-off run r1). The copies carry the keep attribute, which
+// synthesis holds on their flops, so that they are not merged back into one.
 
-module mud_window_network #(
-  parameter int LANES = 8
-) (
-  input  logic                    clk,
-  input  logic                    reset_n,
-  input  logic                    test_mode,
-  input  logic                    capture,
-  input  logic                    even_lower,
-  input  logic [2:0]              rotation,
-  input  logic [191:0]            even_read_data,
-  input  logic [191:0]            odd_read_data,
-  output logic [191:0]            read_even_q,
-  output logic [191:0]            read_odd_q,
-  output logic [(LANES+7)*24-1:0] window
+module mud_window_network (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         test_mode,
+  input  logic         capture,
+  input  logic         even_lower,
+  input  logic [2:0]   rotation,
+  input  logic [191:0] even_read_data,
+  input  logic [191:0] odd_read_data,
+  output logic [191:0] read_even_q,
+  output logic [191:0] read_odd_q,
+  output logic [383:0] window
 );
 
   logic        select_clock;
@@ -82,7 +79,7 @@ module mud_window_network #(
   end
 
   // Rotation: copy j selects window sample j
-  for (genvar j = 0; j < LANES + 7; j++) begin : gen_sample
+  for (genvar j = 0; j < 16; j++) begin : gen_sample
     (* keep *) logic [7:0] rotation_select_q;
 
     always_ff @(posedge select_clock or negedge reset_n) begin

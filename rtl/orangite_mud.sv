@@ -1,7 +1,7 @@
 // Orangite-MUD multiuser detector with successive interference cancellation
 
 module orangite_mud #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic        clk,
   input  logic        pclk,
@@ -74,15 +74,20 @@ module orangite_mud #(
   logic [2:0]              rotation;
   logic [191:0]            read_even_q;
   logic [191:0]            read_odd_q;
-  logic [(LANES+7)*24-1:0] window;
+  logic [383:0]            window;
 
   // Lanes
   logic [LANES-1:0]        lane_enable;
   logic                    lane_valid;
+  logic [LANES-1:0]        lane_late_next;
   logic                    block_first;
   logic                    block_last;
   logic                    pass_first;
   logic                    pass_last;
+  logic                    previous_block_first;
+  logic                    previous_block_last;
+  logic                    previous_pass_first;
+  logic                    previous_pass_last;
   logic [3:0]              chips;
   logic [3:0]              lane_chips;
   logic [LANES-1:0][15:0]  tree_i;
@@ -273,10 +278,15 @@ module orangite_mud #(
     .rotation(rotation),
     .lane_enable(lane_enable),
     .lane_valid(lane_valid),
+    .lane_late_next(lane_late_next),
     .block_first(block_first),
     .block_last(block_last),
     .pass_first(pass_first),
     .pass_last(pass_last),
+    .previous_block_first(previous_block_first),
+    .previous_block_last(previous_block_last),
+    .previous_pass_first(previous_pass_first),
+    .previous_pass_last(previous_pass_last),
     .picker_enable(picker_enable),
     .user_start(user_start),
     .search_user(search_user),
@@ -367,9 +377,7 @@ module orangite_mud #(
   );
 
   // Window network
-  mud_window_network #(
-    .LANES(LANES)
-  ) u_window (
+  mud_window_network u_window (
     .clk(clk),
     .reset_n(core_reset_n),
     .test_mode(test_mode),
@@ -383,19 +391,32 @@ module orangite_mud #(
     .window(window)
   );
 
-  // Correlator lanes, lane l on window samples l to l + 7
+  // Correlator lanes. Lane l takes window samples l to l + 7, or l + 8 to l + 15 (mod 16) when late.
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
+    logic [191:0] late_window;
+
+    for (genvar k = 0; k < 8; k++) begin : gen_late_sample
+      assign late_window[24*k +: 24] = window[24*((l + 8 + k) % 16) +: 24];
+    end
+
     mud_lane u_lane (
       .clk(clk),
       .reset_n(core_reset_n),
       .test_mode(test_mode),
       .enable(lane_enable[l]),
       .window(window[24*l +: 192]),
+      .late_window(late_window),
       .valid(lane_valid),
+      .late_capture(capture),
+      .late_next(lane_late_next[l]),
       .block_first(block_first),
       .block_last(block_last),
       .pass_first(pass_first),
       .pass_last(pass_last),
+      .previous_block_first(previous_block_first),
+      .previous_block_last(previous_block_last),
+      .previous_pass_first(previous_pass_first),
+      .previous_pass_last(previous_pass_last),
       .chips(lane_chips),
       .tree_i(tree_i[l]),
       .tree_q(tree_q[l]),
