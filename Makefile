@@ -40,7 +40,8 @@ $(BUILD)/1_synth.v: flow/synth.tcl $(RTL) $(DESIGN_JSON)
 	$(YOSYS) -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl
 	grep -E 'cells$$|Chip area' $(BUILD)/reports/synth_stat.txt
 
-$(BUILD)/2_1_floorplan.odb: flow/floorplan.tcl $(SETUP) $(BUILD)/1_synth.v
+# A committed flow/outline.tcl pins the outline; without it the outline follows the netlist.
+$(BUILD)/2_1_floorplan.odb: flow/floorplan.tcl $(wildcard flow/outline.tcl) $(SETUP) $(BUILD)/1_synth.v
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_1_floorplan.log
 
 $(BUILD)/2_2_scan.odb: flow/scan.tcl $(SETUP) $(BUILD)/2_1_floorplan.odb
@@ -65,7 +66,7 @@ $(BUILD)/3_place.odb: flow/repair_timing.tcl $(SETUP) $(BUILD)/3_3_detail_place.
 reports: $(BUILD)/3_place.odb constraints/shift.sdc flow/report.tcl
 	MODE=func $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/report_func.log
 	MODE=shift $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/report_shift.log
-	grep -h '^Report' $(BUILD)/logs/report_func.log $(BUILD)/logs/report_shift.log
+	grep -h '^Report\|^Ports' $(BUILD)/logs/report_func.log $(BUILD)/logs/report_shift.log
 
 # The README's pictures are these, reduced to 16 grey levels (ImageMagick).
 picture: doc/images/placed.png doc/images/routed.png
@@ -105,7 +106,7 @@ model-test:
 
 # Testbench on the RTL, with coverage and mutants
 bench-test:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Constraints and taps on the placed database
 early: $(BUILD)/3_3_detail_place.odb
@@ -199,23 +200,45 @@ check-window: $(BUILD)/6_final.odb scripts/window_slack.tcl
 
 backend: gds check-scan clock-skew check-window
 
-# Hand-off views from the routed block: GDS, LEF, netlist, SDC, and Liberty and SPEF at each corner, the
-# timing models each written in a session with one corner loaded
+# Hand-off views from the routed block: GDS, LEF, netlist, SDC, and Liberty and SPEF at each corner. Each timing
+# model is written in a session with only its corner loaded. The LEF, the models and the SDC are also copied to
+# views/, where they are committed and sign-off holds them to this build.
 VIEWS := $(BUILD)/views
-.PHONY: views
-views: $(VIEWS)/orangite_mud_slow.lib $(VIEWS)/orangite_mud_fast.lib $(VIEWS)/orangite_mud.gds
+COMMITTED_VIEWS ?= views
+COMMITTED := $(addprefix $(COMMITTED_VIEWS)/,orangite_mud.lef orangite_mud_slow.lib orangite_mud_fast.lib orangite_mud.sdc)
+.PHONY: views check-views
+views: $(COMMITTED) $(VIEWS)/orangite_mud.gds $(VIEWS)/orangite_mud.v $(VIEWS)/orangite_mud_fast.spef
 
-$(VIEWS)/orangite_mud_slow.lib: flow/7_views.tcl flow/extraction.tcl constraints/func.sdc $(BUILD)/6_final.odb
-	CORNER=slow $(OPENROAD) flow/7_views.tcl 2>&1 | tee $(BUILD)/logs/7_views_slow.log
-	test -s $@
+$(VIEWS)/orangite_mud_slow.lib $(VIEWS)/orangite_mud_slow.spef &: flow/7_views.tcl flow/extraction.tcl \
+		constraints/func.sdc $(BUILD)/6_final.odb
+	mkdir -p $(BUILD)/logs
+	VIEW=slow $(OPENROAD) flow/7_views.tcl 2>&1 | tee $(BUILD)/logs/7_views_slow.log
+	test -s $(VIEWS)/orangite_mud_slow.lib
 
-$(VIEWS)/orangite_mud_fast.lib: flow/7_views.tcl flow/extraction.tcl constraints/func.sdc $(BUILD)/6_final.odb
-	CORNER=fast $(OPENROAD) flow/7_views.tcl 2>&1 | tee $(BUILD)/logs/7_views_fast.log
-	test -s $@
+$(VIEWS)/orangite_mud_fast.lib $(VIEWS)/orangite_mud_fast.spef &: flow/7_views.tcl flow/extraction.tcl \
+		constraints/func.sdc $(BUILD)/6_final.odb
+	mkdir -p $(BUILD)/logs
+	VIEW=fast $(OPENROAD) flow/7_views.tcl 2>&1 | tee $(BUILD)/logs/7_views_fast.log
+	test -s $(VIEWS)/orangite_mud_fast.lib
+
+$(VIEWS)/orangite_mud.lef $(VIEWS)/orangite_mud.sdc $(VIEWS)/orangite_mud.v &: flow/7_views.tcl \
+		constraints/func.sdc $(BUILD)/6_final.odb $(VIEWS)/orangite_mud_slow.spef
+	VIEW=abstract $(OPENROAD) flow/7_views.tcl 2>&1 | tee $(BUILD)/logs/7_views_abstract.log
+	test -s $(VIEWS)/orangite_mud.lef && test -s $(VIEWS)/orangite_mud.sdc && test -s $(VIEWS)/orangite_mud.v
 
 $(VIEWS)/orangite_mud.gds: $(BUILD)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
+
+$(COMMITTED): $(COMMITTED_VIEWS)/%: $(VIEWS)/%
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $< $@
+
+# The committed views read as the chip reads them, against the integration notes' pin table, the port budgets
+# and the skew script's insertion delay (make clock-skew)
+check-views: $(COMMITTED) doc/integration.rst scripts/check_views.tcl
+	CHECKED_VIEWS=$(COMMITTED_VIEWS) SKEW_LOGS="$(BUILD)/logs/clock_skew_slow_func.log $(BUILD)/logs/clock_skew_fast_func.log" \
+		$(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(BUILD)/logs/check_views.log
 
 # Full sign-off from a clean checkout: every stage to GDS and the views, then the sign-off command and the own
 # checks, each run whatever the others found, ending on their joint verdict

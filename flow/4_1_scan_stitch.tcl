@@ -153,8 +153,12 @@ foreach chain $chains {
     incr index
 }
 
-# Scan enable on every SCE
-set enable_net [[$block findBTerm scan_en] getNet]
+# Scan enable on every SCE, through a buffer at its pin like the other ports
+set enable_port [$block findBTerm scan_en]
+set enable_buffer [port_buffer $enable_port scan_en_buffer]
+[$enable_buffer findITerm A] connect [$enable_port getNet]
+set enable_net [odb::dbNet_create $block scan_en_buffered]
+[$enable_buffer findITerm X] connect $enable_net
 foreach chain $chains {
     foreach inst $chain {
         [$inst findITerm SCE] connect $enable_net

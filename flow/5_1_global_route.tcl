@@ -34,6 +34,7 @@ global_connect
 
 estimate_parasitics -global_routing
 report_slack "after antenna repair"
+report_ports "at global route"
 
 check_macros
 check_supplies

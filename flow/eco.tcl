@@ -55,8 +55,9 @@ puts "Clock slew: [dict size $leaves] leaf nets over 0.17 ns at the slow corner,
 global_connect
 
 # Port buffers
-# Sign-off wants a buffer or delay cell between every switching port and the logic, and the ports of the placed
-# block had none. buffer_ports skips inputs that have one, and the outputs only need one once.
+# Sign-off wants a buffer or delay cell between every switching port and the logic. The ports get theirs before
+# global placement, and this catches a port that a repair has since left bare. buffer_ports skips inputs that
+# have one, and the outputs only need one once.
 set bare {}
 foreach term [$block getBTerms] {
     set net [$term getNet]

@@ -10,6 +10,8 @@ report_checks -scenes slow -path_delay max -path_group window -group_path_count 
     -digits 3 > $reports/${mode}_window_slow.txt
 report_checks -scenes {slow fast} -path_delay min -group_path_count 5 -digits 3 > $reports/${mode}_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${mode}_electrical.txt
+report_checks -from [all_inputs] -scenes slow -path_delay max -group_path_count 20 -digits 3 > $reports/${mode}_ports.txt
+report_checks -to [all_outputs] -scenes slow -path_delay max -group_path_count 20 -digits 3 >> $reports/${mode}_ports.txt
 
 # Figures
 proc figure {label command} {
@@ -31,3 +33,4 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "Report $mode: placed cells $cells"
+report_ports placed

@@ -3,7 +3,7 @@ set build $::env(BUILD_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set stage_start [clock seconds]
 
 # Physical views
@@ -15,15 +15,31 @@ foreach macro $macros {
 }
 
 # Slow and fast corners
-# The cells' timing views are the platform's, which sign-off reads too. The kit's own revision of them is slower:
-# on the worst path of run r1 it gave 0.26 ns less slack. The SRAM views are the kit's, characterized at -55 C
-# for the fast corner, against -40 C for the cells.
+# The cells are timed with the kit's Liberty (revision 0.1.4), as in synthesis. The SRAM views are the kit's,
+# characterized at -55 C for the fast corner, against -40 C for the cells.
 define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach macro $macros {
     read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
     read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+# Cells that the flow names, in the cell LEF and in each corner's Liberty
+set named_cells {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_tiehi sg13g2_tielo sg13g2_antennanp sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+    sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd3_1
+}
+foreach cell $named_cells {
+    if {[[ord::get_db] findMaster $cell] eq "NULL"} {
+        error "setup: $cell is not in the cell LEF"
+    }
+    foreach library {sg13g2_stdcell_slow_1p08V_125C sg13g2_stdcell_fast_1p32V_m40C} {
+        if {[llength [get_lib_cells -quiet $library/$cell]] != 1} {
+            error "setup: $cell is missing from $library"
+        }
+    }
 }
 
 # Design from the previous stage
@@ -179,4 +195,46 @@ proc check_routing {} {
 proc save_stage {name} {
     write_db $::build/$name.odb
     puts [format "Stage %s: %d s" $name [expr {[clock seconds] - $::stage_start}]]
+}
+
+# Worst setup slack at the slow corner and hold slack at both, on the paths from each input group and to each
+# output group that the mode constrains
+proc report_ports {label} {
+    set groups {
+        sample {smp_valid smp_first smp_data[*] smp_ready}
+        symbol {sym_valid sym_data[*] sym_user[*] sym_index[*] sym_ready}
+        apb {apb_addr[*] apb_sel apb_enable apb_write apb_wdata[*] apb_rdata[*] apb_ready apb_slverr apb_irq}
+        scan {scan_in[*] scan_out[*]}
+        reset {rst_n presetn}
+    }
+    set missed 0
+    foreach {group patterns} $groups {
+        foreach direction {in out} {
+            set ports {}
+            foreach port [get_ports -quiet $patterns] {
+                if {[get_property $port direction] eq "${direction}put"} {
+                    lappend ports $port
+                }
+            }
+            if {[llength $ports] == 0} continue
+            set key [expr {$direction eq "in" ? "-from" : "-to"}]
+            set figures {}
+            foreach {delay scenes} {max slow min {slow fast}} {
+                set ends [find_timing_paths $key $ports -path_delay $delay -scenes $scenes -group_path_count 1 \
+                    -sort_by_slack]
+                if {[llength $ends] == 0} {
+                    lappend figures none
+                    continue
+                }
+                set slack [get_property [lindex $ends 0] slack]
+                if {$slack < 0} {
+                    incr missed
+                }
+                lappend figures [format "%.3f ns" $slack]
+            }
+            puts [format "Ports %s %s: %s %s, setup slack %s, hold slack %s" $label $::mode $group \
+                [expr {$direction eq "in" ? "inputs" : "outputs"}] {*}$figures]
+        }
+    }
+    puts "Ports $label $::mode: [expr {$missed ? "$missed budgets missed" : "every budget met"}]"
 }

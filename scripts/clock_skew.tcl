@@ -2,11 +2,11 @@
 set database $::env(DATABASE)
 set corner $::env(CORNER)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-set limit 0.6
+set limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.6}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # One corner a session, so that every arrival is that corner's own
 set liberty [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
@@ -17,7 +17,7 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach macro $macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
-read_liberty $platform/lib/sg13g2_stdcell_$liberty.lib
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$liberty.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_liberty.lib
 }
@@ -58,11 +58,11 @@ if {[llength $sinks] == 0} {
     error "clock_skew: no sink of clk found in $database"
 }
 
-# Arrival of the rising edge at each sink, late and early
-set latest -1e9
-set earliest 1e9
-set earliest_early 1e9
-set total 0.0
+# Arrival of the rising edge at each sink, late and early, and the third of the core that the sink lies in
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set third [expr {([$core xMax] - [$core xMin]) / 3.0}]
+set regions {west middle east}
 set arrivals {}
 foreach pin $sinks {
     set late [get_property $pin arrival_max_rise]
@@ -70,25 +70,43 @@ foreach pin $sinks {
     if {$late eq "" || $early eq ""} {
         error "clock_skew: [get_full_name $pin] has no clock arrival"
     }
-    if {$late > $latest} {
-        set latest $late
-        set latest_pin [get_full_name $pin]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+        error "clock_skew: [get_full_name $pin] has no location"
     }
-    if {$late < $earliest} {
-        set earliest $late
-        set earliest_pin [get_full_name $pin]
-    }
-    set earliest_early [expr {min($earliest_early, $early)}]
-    set total [expr {$total + $late}]
-    lappend arrivals [list $late [get_full_name $pin]]
+    set region [lindex $regions [expr {min(2, max(0, int(($x - [$core xMin]) / $third)))}]]
+    lappend arrivals [list $late $early $region [get_full_name $pin]]
 }
-set skew [expr {$latest - $earliest}]
-puts [format "clock_skew %s: mode %s" $corner $mode]
-puts [format "clock_skew %s: %d sinks of clk, insertion delay %.3f to %.3f ns, mean %.3f ns" \
-    $corner [llength $sinks] $earliest $latest [expr {$total / [llength $sinks]}]]
-puts [format "clock_skew %s: earliest %s, latest %s" $corner $earliest_pin $latest_pin]
-# The spread by 50 ps steps, and the sinks at either end, for the tree's repair
 set arrivals [lsort -real -index 0 $arrivals]
+
+# Skew and insertion delay over each third and over every sink
+puts [format "clock_skew %s: mode %s, %d sinks of clk, limit %.3f ns" $corner $mode [llength $sinks] $limit]
+set failed {}
+foreach region [concat $regions all] {
+    set members [expr {$region eq "all" ? $arrivals : [lsearch -all -inline -exact -index 2 $arrivals $region]}]
+    if {[llength $members] == 0} {
+        error "clock_skew: no sink in the $region third of the core"
+    }
+    set latest [lindex $members end]
+    set earliest [lindex $members 0]
+    set total 0.0
+    set earliest_early 1e9
+    foreach member $members {
+        set total [expr {$total + [lindex $member 0]}]
+        set earliest_early [expr {min($earliest_early, [lindex $member 1])}]
+    }
+    set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+    puts [format "clock_skew %s: %-6s %5d sinks, skew %.3f ns, insertion delay %.3f to %.3f ns, mean %.3f ns, with the early derate on the earliest %.3f ns" \
+        $corner $region [llength $members] $skew [lindex $earliest 0] [lindex $latest 0] \
+        [expr {$total / [llength $members]}] [expr {[lindex $latest 0] - $earliest_early}]]
+    puts [format "clock_skew %s: %-6s earliest %s, latest %s" $corner $region [lindex $earliest 3] [lindex $latest 3]]
+    if {$skew > $limit} {
+        lappend failed [format "%s %.3f ns" $region $skew]
+    }
+}
+
+# The spread by 50 ps steps, for the tree's repair
+set earliest [lindex $arrivals 0 0]
 set histogram {}
 foreach arrival $arrivals {
     dict incr histogram [expr {int(floor(([lindex $arrival 0] - $earliest) / 0.05))}]
@@ -97,13 +115,9 @@ foreach step [lsort -integer [dict keys $histogram]] {
     puts [format "clock_skew %s: %.2f to %.2f ns above the earliest: %d sinks" $corner [expr {$step * 0.05}] \
         [expr {($step + 1) * 0.05}] [dict get $histogram $step]]
 }
-foreach arrival [concat [lrange $arrivals 0 4] [lrange $arrivals end-4 end]] {
-    puts [format "clock_skew %s: %.3f ns at %s" $corner {*}$arrival]
-}
-puts [format "clock_skew %s: with the early derate on the earliest sink the spread is %.3f ns" \
-    $corner [expr {$latest - $earliest_early}]]
-if {$skew > $limit} {
-    puts [format "clock_skew %s: FAIL, skew %.3f ns over %.1f ns" $corner $skew $limit]
+
+if {[llength $failed]} {
+    puts [format "clock_skew %s: FAIL, skew over %.3f ns in %s" $corner $limit [join $failed ", "]]
     exit 1
 }
-puts [format "clock_skew %s: PASS, skew %.3f ns within %.1f ns" $corner $skew $limit]
+puts [format "clock_skew %s: PASS, skew within %.3f ns in every third and over all sinks" $corner $limit]

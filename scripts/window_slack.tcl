@@ -2,7 +2,6 @@
 set database $::env(DATABASE)
 set spef $::env(SPEF)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set_thread_count 4
 
@@ -12,7 +11,7 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach macro $macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
