@@ -53,7 +53,7 @@ modes = ["func"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# one user's search at eight lanes: 2,048 cycles and the pipeline fill
+# one user's search at six lanes: 2,774 read cycles (43 passes, 22 of them 65 cycles long) and 32 cycles of fill
 [[goal]]
 figure = "bench_search_cycles"
-max = 2080
+max = 2806

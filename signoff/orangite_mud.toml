@@ -8,6 +8,23 @@ synth = "build/orangite_mud/1_synth.v"
 odb = "build/orangite_mud/6_final.odb"
 gds = "build/orangite_mud/6_final.gds"
 
+# Standard cells timed with the kit's own Liberty (revision 0.1.4), which the chip is timed with, in place of
+# the flow platform's older copy
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -92,3 +109,19 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Hand-off views committed under views/, each held to the one that make views has just built
+[[rebuilt]]
+committed = "views/orangite_mud.lef"
+built = "build/orangite_mud/views/orangite_mud.lef"
+
+[[rebuilt]]
+committed = "views/orangite_mud_slow.lib"
+built = "build/orangite_mud/views/orangite_mud_slow.lib"
+
+[[rebuilt]]
+committed = "views/orangite_mud_fast.lib"
+built = "build/orangite_mud/views/orangite_mud_fast.lib"
+
+[[rebuilt]]
+committed = "views/orangite_mud.sdc"
+built = "build/orangite_mud/views/orangite_mud.sdc"
