@@ -328,7 +328,9 @@ both     shift   40 ns        1.2 ns               0.05 ns
 =======  ======  ===========  ===================  ==============
 
 Timing is met at the slow corner (setup and hold) and at the fast corner (hold), in both modes, with 5%
-derates early and late on cells and nets.
+derates early and late on cells and nets. The standard cells are timed with the kit's own Liberty (revision 0.1.4) in
+synthesis, in every flow stage, at sign-off and in the hand-off timing models. The flow platform's older copy
+(0.1.3) is about 0.3 ns faster on the longest paths and is not used.
 
 Floorplan
 ---------
@@ -341,12 +343,15 @@ The planned cell area is 0.6 mm2 (31,000 cells). The macros add 0.98 mm2: six ba
 standard-cell area after synthesis plus macro area over core area, the core is
 (0.6 + 0.98) / 0.46 = 3.43 mm2, which a 3,470 by 990 um core gives at a ratio of 3.5.
 
-The trial synthesis gave 44,030 cells. The RTL was then frozen after one more change, the copied window
-selects, and its synthesis gives 43,866 cells, of which 42,306 remain once synthesis buffers are removed at
-the floorplan, with 0.739 mm2 of cell area. The core is therefore (0.739 + 0.979) / 0.46 = 3.74 mm2. The
-frozen outline is a core of 3,607.68 by 1,035.72 um at a ratio of 3.5, on the site and row grid, and a die
-of 3,627.84 by 1,058.40 um, which adds about 10 um on each side for the pins. The floorplan script holds
-these figures and stops if a netlist moves the utilization by more than half a point.
+The trial synthesis gave 44,030 cells at 8 lanes, and the lane count was set to 6 by the sizing rule
+(Search and combining passes). The RTL is frozen at 6 lanes together with the outline. Its synthesis gives
+41,122 cells, of which 39,632 remain once synthesis buffers are removed at the floorplan, with 0.705 mm2 of
+cell area. The core is therefore (0.705 + 0.979) / 0.46 = 3.66 mm2. The floorplan script derives the outline
+from the netlist at 46% and a ratio of 3.5, on the site and row grid, and the frozen result is a core of
+3,580.32 by 1,024.38 um and a die of 3,600.48 by 1,047.06 um, which adds about 10 um on each side for the
+pins. flow/outline.tcl holds these figures, and the floorplan stage stops if a netlist moves the
+utilization by more than half a point. The 8-lane outline (a core of 3,607.68 by 1,035.72 um) would have
+given about 44% and was not kept.
 
 ::
 

@@ -63,10 +63,6 @@ module mud_combiner (
   logic               product_valid;
   logic               partial_valid;
   logic               derotate_valid;
-  logic signed [15:0] input_i;
-  logic signed [15:0] input_q;
-  logic signed [11:0] input_cosine;
-  logic signed [11:0] input_sine;
   logic signed [21:0] i_cosine_high;
   logic signed [21:0] i_cosine_low;
   logic signed [21:0] q_sine_high;
@@ -190,11 +186,27 @@ module mud_combiner (
     .gated_clock(input_clock)
   );
 
+  // Each operand is registered once for each product pair that it feeds, so that a flip-flop drives about 12
+  // partial products. The copies carry the keep attribute so that synthesis does not merge them, because a
+  // single phasor bit drove 32 partial products through a chain of four buffers in the placed block.
+  (* keep *) logic signed [15:0] input_i_cosine;
+  (* keep *) logic signed [15:0] input_i_sine;
+  (* keep *) logic signed [15:0] input_q_cosine;
+  (* keep *) logic signed [15:0] input_q_sine;
+  (* keep *) logic signed [11:0] input_cosine_i;
+  (* keep *) logic signed [11:0] input_cosine_q;
+  (* keep *) logic signed [11:0] input_sine_i;
+  (* keep *) logic signed [11:0] input_sine_q;
+
   always_ff @(posedge input_clock) begin
-    input_i <= tree_i;
-    input_q <= tree_q;
-    input_cosine <= cosine;
-    input_sine <= sine;
+    input_i_cosine <= tree_i;
+    input_i_sine <= tree_i;
+    input_q_cosine <= tree_q;
+    input_q_sine <= tree_q;
+    input_cosine_i <= cosine;
+    input_cosine_q <= cosine;
+    input_sine_i <= sine;
+    input_sine_q <= sine;
   end
 
   // Derotation products, each split into half products by the upper phasor bits (signed) and the lower six
@@ -207,14 +219,14 @@ module mud_combiner (
   );
 
   always_ff @(posedge product_clock) begin
-    i_cosine_high <= input_i * signed'(input_cosine[11:6]);
-    i_cosine_low <= input_i * signed'({1'b0, input_cosine[5:0]});
-    q_sine_high <= input_q * signed'(input_sine[11:6]);
-    q_sine_low <= input_q * signed'({1'b0, input_sine[5:0]});
-    q_cosine_high <= input_q * signed'(input_cosine[11:6]);
-    q_cosine_low <= input_q * signed'({1'b0, input_cosine[5:0]});
-    i_sine_high <= input_i * signed'(input_sine[11:6]);
-    i_sine_low <= input_i * signed'({1'b0, input_sine[5:0]});
+    i_cosine_high <= input_i_cosine * signed'(input_cosine_i[11:6]);
+    i_cosine_low <= input_i_cosine * signed'({1'b0, input_cosine_i[5:0]});
+    q_sine_high <= input_q_sine * signed'(input_sine_q[11:6]);
+    q_sine_low <= input_q_sine * signed'({1'b0, input_sine_q[5:0]});
+    q_cosine_high <= input_q_cosine * signed'(input_cosine_q[11:6]);
+    q_cosine_low <= input_q_cosine * signed'({1'b0, input_cosine_q[5:0]});
+    i_sine_high <= input_i_sine * signed'(input_sine_i[11:6]);
+    i_sine_low <= input_i_sine * signed'({1'b0, input_sine_i[5:0]});
   end
 
   // Whole products

@@ -1,9 +1,9 @@
-// Correlator lane for one delay hypothesis. The lane input register takes the lane's 8 samples, the chips that
-// set each sample's sign and the tags of the group, and the adder tree sum is registered. A lane that is late in
+// Correlator lane for one delay hypothesis. Each of the lane's 8 samples is signed by its chip as it enters the
+// lane input register, with the tags of its group, and the adder tree sum is registered. A lane that is late in
 // the pass takes the other half of the window, which holds its previous group, and signs it with the previous
-// cycle's chips, kept in a copy of its own, so the choice is made ahead of the input register and the tree sees
-// no extra logic. The coherent accumulator adds the 8 tree sums of a block in a single-cycle loop, and the
-// |I| + |Q| of each block is summed into the pass energy, which is presented with a one-cycle pulse.
+// cycle's chips, kept in a copy of its own, so every choice is made ahead of the input register. The coherent
+// accumulator adds the 8 tree sums of a block in a single-cycle loop, and the |I| + |Q| of each block is summed
+// into the pass energy, which is presented with a one-cycle pulse.
 
 module mud_lane (
   input  logic               clk,
@@ -170,7 +170,8 @@ module mud_lane (
     end
   end
 
-  // Lane input register
+  // Lane input register. A sample is inverted for a negative chip on its way in, which keeps the sign select
+  // and its fan-out out of the adder tree's path, the slowest lane path once placed.
   mud_clock_gate u_window_gate (
     .clk(clk),
     .enable(window_load),
@@ -180,7 +181,8 @@ module mud_lane (
 
   always_ff @(posedge window_clock) begin
     for (int k = 0; k < 8; k++) begin
-      window_q[24*k +: 24] <= late_sample[k] ? late_window[24*k +: 24] : window[24*k +: 24];
+      window_q[24*k +: 24] <= (late_sample[k] ? late_window[24*k +: 24] : window[24*k +: 24])
+                              ^ {24{lane_chips[k / 2]}};
     end
     negate_count <= lane_negate_count;
     window_block_first_q <= late ? previous_block_first : block_first;
@@ -189,20 +191,9 @@ module mud_lane (
     window_pass_last_q <= late ? previous_pass_last : pass_last;
   end
 
-  // Sign select copies. Each sample has one copy of its chip for I and one for Q, so that a flip-flop drives 12
-  // sign-select inputs. The copies carry the keep attribute so that synthesis does not merge them, because in
-  // sign-off run r2 the slowest lane path started at the lane's shared chip register and its buffer tree.
-  for (genvar k = 0; k < 8; k++) begin : gen_sign
-    (* keep *) logic negate_i_q;
-    (* keep *) logic negate_q_q;
-
-    always_ff @(posedge window_clock) begin
-      negate_i_q <= lane_chips[k / 2];
-      negate_q_q <= lane_chips[k / 2];
-    end
-
-    assign term_i[k] = window_q[24*k + 12 +: 12] ^ {12{negate_i_q}};
-    assign term_q[k] = window_q[24*k +: 12] ^ {12{negate_q_q}};
+  for (genvar k = 0; k < 8; k++) begin : gen_term
+    assign term_i[k] = window_q[24*k + 12 +: 12];
+    assign term_q[k] = window_q[24*k +: 12];
   end
 
   // Adder tree. A negated sample is its inversion plus one. The ones are counted ahead of the input register and
