@@ -17,6 +17,9 @@ FIRST_POLYNOMIAL = 0x11D
 SECOND_POLYNOMIAL = 0x171
 FULL_SCALE = 2047
 
+# lane count of the build, for the pass and lane of each picked delay in the summaries
+LANES = 6
+
 
 # Codes
 
@@ -220,13 +223,60 @@ def cases():
 
     table.append(Case(
         name="pass_edges",
-        purpose="One path per user at delays 31, 95 and 159, the last delay of a search pass, so that the "
-                "neighbour that the picker must drop starts the next pass (32, 96 and 160).",
+        purpose="Strong paths next to search-pass boundaries at six lanes, so that the neighbour that the picker "
+                "must drop is tested in the other pass. Users 1 and 8 have paths on either side of the boundary "
+                "from a 65-cycle pass (r = 4, late lane 5) to a 64-cycle pass (r = 2) at 17 and 18, 113 and 114, "
+                "and 233 and 234, and of a boundary from a 64-cycle to a 65-cycle pass at 149 and 150. User 13 "
+                "has paths at 35 and 227 (late lane 5 at r = 6, before a 65-cycle pass) and at 96 and 168 "
+                "(lane 0 after a 64-cycle pass).",
         user_mask=(1 << 1) | (1 << 8) | (1 << 13),
         frames=[Frame(seed=801, noise=2.0, transmitters=[
-            Transmitter(13, [SignalPath(31, 300, 40)]),
-            Transmitter(8, [SignalPath(95, 220, -110)]),
-            Transmitter(1, [SignalPath(159, 160, 170)]),
+            Transmitter(1, [SignalPath(17, 400, 40), SignalPath(113, 370, -60), SignalPath(149, 340, 120),
+                            SignalPath(233, 320, -150)]),
+            Transmitter(8, [SignalPath(18, 390, -110), SignalPath(114, 360, 20), SignalPath(150, 330, 75),
+                            SignalPath(234, 310, -30)]),
+            Transmitter(13, [SignalPath(35, 380, 170), SignalPath(96, 350, -90), SignalPath(168, 330, 10),
+                             SignalPath(227, 300, 135)]),
+        ])]))
+
+    table.append(Case(
+        name="residues",
+        purpose="Search-pass residues at six lanes, with paths on either side of a pass boundary at each r: 29 and "
+                "30 (r = 0 to 6), 83 and 84 (6 to 4), 137 and 138 (4 to 2), and 191 and 192 (2 to 0). The last "
+                "delay of each pair belongs to user 3 and the first to user 6, and their picked delays cover "
+                "every d mod 8.",
+        user_mask=(1 << 3) | (1 << 6),
+        frames=[Frame(seed=901, noise=3.0, transmitters=[
+            Transmitter(3, [SignalPath(29, 330, 15), SignalPath(83, 310, -75), SignalPath(137, 290, 160),
+                            SignalPath(191, 270, 60)]),
+            Transmitter(6, [SignalPath(30, 320, -130), SignalPath(84, 300, 45), SignalPath(138, 280, -20),
+                            SignalPath(192, 260, 100)]),
+        ])]))
+
+    table.append(Case(
+        name="late_lanes",
+        purpose="On-time and late lanes of one search pass at six lanes: 56 and 57 (lanes 2 and 3 at r = 6) and "
+                "112 and 113 (lanes 4 and 5 at r = 4), one delay of each pair for users 10 and 14, with 10 (late "
+                "lane 4 at r = 6), 165 (lane 3 at r = 2), 219 (lane 3 at r = 0) and 241 (lane 1 at r = 0).",
+        user_mask=(1 << 10) | (1 << 14),
+        frames=[Frame(seed=951, noise=3.0, transmitters=[
+            Transmitter(10, [SignalPath(56, 330, 70), SignalPath(112, 310, -160), SignalPath(165, 290, 30),
+                             SignalPath(219, 270, -45)]),
+            Transmitter(14, [SignalPath(57, 320, -10), SignalPath(113, 300, 125), SignalPath(10, 280, -95),
+                             SignalPath(241, 260, 50)]),
+        ])]))
+
+    table.append(Case(
+        name="top_delays",
+        purpose="Paths at delays 252 to 255, one user each, in the last search pass (base 252). Users 2 and 9 "
+                "also carry a stronger echo beyond the search range, at 257 and 256, which the lanes of the last "
+                "pass that test those delays would report as delays 1 and 0 if they reached the picker.",
+        user_mask=(1 << 2) | (1 << 5) | (1 << 9) | (1 << 12),
+        frames=[Frame(seed=1001, noise=3.0, transmitters=[
+            Transmitter(2, [SignalPath(252, 330, 20), SignalPath(257, 420, -60)]),
+            Transmitter(5, [SignalPath(253, 340, -30)]),
+            Transmitter(9, [SignalPath(254, 320, 0), SignalPath(256, 400, 90)]),
+            Transmitter(12, [SignalPath(255, 350, 110)]),
         ])]))
 
     table.append(Case(
@@ -262,6 +312,11 @@ def hex_lines(values, digits):
     return "".join(f"{value:0{digits}x}\n" for value in values)
 
 
+def lane_text(delay):
+    item, lane, late = model.delay_lane(delay, LANES)
+    return f"pass {item.number} r {item.rotation} {'late ' if late else ''}lane {lane}"
+
+
 def describe_user(user, frame_result, transmitter, data, signals, noise):
     result = frame_result.users[user]
     lines = [f"user {user}  rank {result.rank}  shift k {result.shift}"]
@@ -271,8 +326,10 @@ def describe_user(user, frame_result, transmitter, data, signals, noise):
         sent = ", ".join(f"{path.delay} (amplitude {path.amplitude:g}, {path.phase:g} deg)"
                          for path in transmitter.paths)
         lines.append(f"  sent paths     {sent}")
-        lines.append("  energy there   " + " ".join(str(result.energies[path.delay]) for path in transmitter.paths))
+        lines.append("  energy there   " + " ".join(str(result.energies[path.delay]) if path.delay < model.DELAYS
+                                                   else "(beyond the search)" for path in transmitter.paths))
     lines.append("  picked delays  " + " ".join(str(delay) for delay in result.paths))
+    lines.append("  search lanes   " + ", ".join(lane_text(delay) for delay in result.paths))
     lines.append("  energies       " + " ".join(str(result.energies[delay]) for delay in result.paths))
     lines.append("  stored         " + " ".join(str(value) for value in result.stored)
                  + f"  (sum {sum(result.stored)})")

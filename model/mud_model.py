@@ -94,6 +94,90 @@ def search(frame_i, frame_q, chips):
     return energies
 
 
+# Search passes
+#
+# The search result above does not depend on the lane count. The pass plan below is what a build with LANES
+# lanes runs: pass p has base LANES * p, and lane l correlates delay base + l from a window of the two rows that
+# the pass reads in each cycle.
+
+MIN_LANES = 6
+MAX_LANES = 9
+SEARCH_FILL = 32
+
+
+@dataclass
+class SearchPass:
+    number: int
+    base: int
+    rotation: int
+    late: list
+    reported: list
+    cycles: int
+
+
+def search_passes(lanes):
+    assert MIN_LANES <= lanes <= MAX_LANES
+    passes = []
+    for number, base in enumerate(range(0, DELAYS, lanes)):
+        rotation = base % GROUP_SAMPLES
+        late = [lane for lane in range(lanes) if rotation + lane > GROUP_SAMPLES]
+        reported = [lane for lane in range(lanes) if base + lane < DELAYS]
+        # A pass with a late lane reads one more row pair. That holds for the last pass as well, although
+        # its late lanes may all lie beyond delay 255.
+        cycles = SYMBOL_GROUPS + (1 if late else 0)
+        passes.append(SearchPass(number, base, rotation, late, reported, cycles))
+    return passes
+
+
+def search_read_cycles(lanes):
+    return sum(item.cycles for item in search_passes(lanes))
+
+
+def search_cycle_limit(lanes):
+    return search_read_cycles(lanes) + SEARCH_FILL
+
+
+def delay_lane(delay, lanes):
+    """Pass and lane that test a delay, and whether the lane is late."""
+    number, lane = divmod(delay, lanes)
+    item = search_passes(lanes)[number]
+    return item, lane, lane in item.late
+
+
+def lane_window(item, lane, cycle):
+    """Group and first sample of the 8 that a lane takes in a cycle of its pass, or None when it is idle."""
+    late = lane in item.late
+    group = cycle - 1 if late else cycle
+    if group < 0 or group >= SYMBOL_GROUPS:
+        return None
+    row = item.base // GROUP_SAMPLES + cycle
+    position = item.rotation + lane + (GROUP_SAMPLES if late else 0)
+    position %= 2 * GROUP_SAMPLES
+    assert position + GROUP_SAMPLES <= 2 * GROUP_SAMPLES
+    return group, GROUP_SAMPLES * row + position
+
+
+def search_by_lanes(frame_i, frame_q, chips, lanes):
+    """Energies as the lanes of a build form them, one 8-sample window a cycle, in delay order."""
+    energies = []
+    for item in search_passes(lanes):
+        for lane in item.reported:
+            sums = [[0, 0] for _ in range(SEARCH_BLOCKS)]
+            for cycle in range(item.cycles):
+                window = lane_window(item, lane, cycle)
+                if window is None:
+                    continue
+                group, first = window
+                block = group * GROUP_SAMPLES // BLOCK_SAMPLES
+                for k in range(GROUP_SAMPLES):
+                    offset = GROUP_SAMPLES * group + k
+                    sign = 1 - 2 * chips[(offset >> 1) % CHIPS]
+                    sums[block][0] += sign * frame_i[first + k]
+                    sums[block][1] += sign * frame_q[first + k]
+            energies.append(sum(abs(i) + abs(q) for i, q in sums))
+    return energies
+
+
 # Path picker
 
 def stronger(energies, a, b):

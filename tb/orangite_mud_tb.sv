@@ -17,7 +17,7 @@ module orangite_mud_tb;
   localparam logic [11:0] ESTIMATE_ADDRESS = 12'h800;
 
   // register fields
-  localparam logic [31:0] ID_VALUE = 32'h4D55_0008;
+  localparam logic [31:0] ID_VALUE = 32'h4D55_0006;
   localparam logic [31:0] RUN = 32'h1;
   localparam logic [31:0] IRQ_ENABLE = 32'h2;
   localparam logic [31:0] FRAME_DONE = 32'h1;
@@ -28,12 +28,12 @@ module orangite_mud_tb;
   localparam int BEATS = 4096;
   localparam int SYMBOLS = 15;
   localparam int SYMBOL_LINES = 257;
-  localparam int SEARCH_READS = 2048;
-  localparam int SEARCH_LIMIT = 2080;
+  localparam int SEARCH_READS = 2774;
+  localparam int SEARCH_LIMIT = 2806;
   localparam int LOAD_LIMIT = 4100;
 
-  // The specification puts a four-user frame at about 44,000 cycles. We allow 5% over that figure.
-  localparam int FRAME_LIMIT = 46200;
+  // The specification puts a four-user frame at about 47,000 cycles. We allow 5% over that figure.
+  localparam int FRAME_LIMIT = 49350;
 
   // clocks
   localparam real PCLK_PERIOD = 20.0;
@@ -736,6 +736,7 @@ module orangite_mud_tb;
   endtask
 
   logic [31:0] events_seen;
+  int unsigned search_cycles_seen;
 
   // Waits for apb_irq, clears the event and checks the frame's counters. first_index selects the
   // smp_first transfer that began the frame, or is -1 where the frame was restarted.
@@ -796,6 +797,15 @@ module orangite_mud_tb;
     end
     if (case_users != 0 && (search_cycles < SEARCH_READS || search_cycles > SEARCH_LIMIT)) begin
       fail($sformatf("SEARCH_CYCLES is %0d, expected %0d to %0d", search_cycles, SEARCH_READS, SEARCH_LIMIT));
+    end
+
+    // The pass lengths show at the ports only in this sum. It depends on the lane count alone, so every frame
+    // of a run must give the same figure.
+    if (case_users != 0) begin
+      if (search_cycles_seen != 0 && search_cycles != search_cycles_seen) begin
+        fail($sformatf("SEARCH_CYCLES is %0d, but %0d in an earlier frame", search_cycles, search_cycles_seen));
+      end
+      search_cycles_seen = search_cycles;
     end
 
     // FRAME_CYCLES against the bench's count from the smp_first transfer to the rise of apb_irq
@@ -1675,6 +1685,7 @@ module orangite_mud_tb;
     requests_done = 0;
     apb_ready_edge = 0;
     events_seen = 0;
+    search_cycles_seen = 0;
     irq_seen = 0;
     irq_rise_cycle = 0;
     case_mask = 0;
@@ -1700,7 +1711,9 @@ module orangite_mud_tb;
     case (test_name)
       "workload": watchdog = 1.6e6;
       "sixteen": watchdog = 3.0e6;
+      "edges": watchdog = 1.6e6;
       "neighbours": watchdog = 1.6e6;
+      "doppler": watchdog = 1.6e6;
       "reset_core": watchdog = 2.0e6;
       default: watchdog = 1.0e6;
     endcase
@@ -1735,12 +1748,19 @@ module orangite_mud_tb;
       end
       "single": test_case("single", 0, 0, 0);
       "sixteen": test_case("sixteen", 0, 0, 0);
-      "edges": test_case("edges", 0, 0, 0);
+      "edges": begin
+        test_case("edges", 0, 0, 0);
+        test_case("top_delays", 0, 0, 0, 2);
+      end
       "neighbours": begin
         test_case("neighbours", 0, 0, 0);
         test_case("pass_edges", 0, 0, 0, 2);
       end
-      "doppler": test_case("doppler", 0, 0, 0);
+      "doppler": begin
+        test_case("doppler", 0, 0, 0);
+        test_case("residues", 0, 0, 0, 2);
+        test_case("late_lanes", 0, 0, 0, 3);
+      end
       "corner": test_case("corner", 0, 0, 0);
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();

@@ -140,15 +140,138 @@ def test_neighbours_keep_both_paths():
     assert result.order[0] == 2
 
 
-def test_pass_edges_drop_the_next_delay():
+def test_pass_edges_drop_the_neighbour_in_the_other_pass():
     result = frame_result("pass_edges")
     for user in (1, 8, 13):
-        delay = sent_delays("pass_edges", user)[0]
-        assert delay % 8 == 7
         paths = result.users[user].paths
-        assert paths[0] == delay
-        assert delay - 1 not in paths and delay + 1 not in paths
-    assert sent_delays("pass_edges", 13) == [31]
+        assert sorted(paths) == sorted(sent_delays("pass_edges", user))
+        for delay in paths:
+            assert delay - 1 not in paths and delay + 1 not in paths
+            item = model.delay_lane(delay, gen_cases.LANES)[0]
+            neighbours = [model.delay_lane(other, gen_cases.LANES)[0] for other in (delay - 1, delay + 1)]
+            assert any(other.number != item.number for other in neighbours)
+
+    # both sides of the boundary from a 65-cycle to a 64-cycle pass
+    for delay in (17, 113, 233):
+        before = model.delay_lane(delay, gen_cases.LANES)
+        after = model.delay_lane(delay + 1, gen_cases.LANES)
+        assert before[0].cycles == 65 and before[2]
+        assert after[0].cycles == 64 and after[1] == 0
+        assert delay in result.users[1].paths and delay + 1 in result.users[8].paths
+
+
+# Search passes and lanes
+
+def test_search_passes_at_six_lanes():
+    passes = model.search_passes(6)
+    assert len(passes) == 43
+    assert [item.rotation for item in passes[:5]] == [0, 6, 4, 2, 0]
+    assert sum(item.cycles == 65 for item in passes) == 22
+    assert sum(item.cycles == 64 for item in passes) == 21
+    assert model.search_read_cycles(6) == 2774
+    assert model.search_cycle_limit(6) == 2806
+    late = {item.rotation: item.late for item in passes}
+    assert late == {0: [], 6: [3, 4, 5], 4: [5], 2: []}
+    last = passes[-1]
+    assert last.base == 252 and last.reported == [0, 1, 2, 3] and last.late == [5]
+
+
+def test_search_passes_at_every_lane_count():
+    assert model.search_cycle_limit(8) == 2080
+    assert all(item.cycles == 64 for item in model.search_passes(8))
+    for lanes in range(model.MIN_LANES, model.MAX_LANES + 1):
+        delays = [item.base + lane for item in model.search_passes(lanes) for lane in item.reported]
+        assert delays == list(range(model.DELAYS))
+        for item in model.search_passes(lanes):
+            assert item.cycles in (64, 65)
+            assert (item.cycles == 65) == bool(item.late)
+    for lanes in (model.MIN_LANES - 1, model.MAX_LANES + 1):
+        with pytest.raises(AssertionError):
+            model.search_passes(lanes)
+
+
+def test_lane_windows_hold_each_group():
+    for lanes in range(model.MIN_LANES, model.MAX_LANES + 1):
+        for item in model.search_passes(lanes):
+            for lane in range(lanes):
+                groups = []
+                for cycle in range(item.cycles):
+                    window = model.lane_window(item, lane, cycle)
+                    if window is None:
+                        assert cycle == (0 if lane in item.late else 64)
+                        continue
+                    group, first = window
+                    # a late lane works on the previous cycle's group, so it takes that cycle's chips
+                    assert group == cycle - (1 if lane in item.late else 0)
+                    assert first == item.base + lane + 8 * group
+                    groups.append(group)
+                assert groups == list(range(model.SYMBOL_GROUPS))
+
+
+def test_search_by_lanes_matches_search():
+    _, _, _, _, samples, _ = case_runs("residues")[0]
+    frame_i = [i for i, _ in samples]
+    frame_q = [q for _, q in samples]
+    chips = model.chip_bits(gen_cases.code_words(), 3)
+    energies = model.search(frame_i, frame_q, chips)
+    for lanes in range(model.MIN_LANES, model.MAX_LANES + 1):
+        assert model.search_by_lanes(frame_i, frame_q, chips, lanes) == energies
+
+
+def energy_at(samples, chips, delay):
+    energy = 0
+    for block in range(model.SEARCH_BLOCKS):
+        sum_i = 0
+        sum_q = 0
+        for offset in range(block * model.BLOCK_SAMPLES, (block + 1) * model.BLOCK_SAMPLES):
+            sign = 1 - 2 * chips[(offset >> 1) % model.CHIPS]
+            sum_i += sign * samples[delay + offset][0]
+            sum_q += sign * samples[delay + offset][1]
+        energy += abs(sum_i) + abs(sum_q)
+    return energy
+
+
+def test_residues_cover_every_boundary_and_residue():
+    result = frame_result("residues")
+    picked = {user: result.users[user].paths for user in (3, 6)}
+    for user in (3, 6):
+        assert sorted(picked[user]) == sorted(sent_delays("residues", user))
+    assert sorted(delay % 8 for user in (3, 6) for delay in picked[user]) == list(range(8))
+    boundaries = set()
+    for delay in picked[3]:
+        before = model.delay_lane(delay, gen_cases.LANES)
+        after = model.delay_lane(delay + 1, gen_cases.LANES)
+        assert delay + 1 in picked[6]
+        assert before[1] == gen_cases.LANES - 1 and after[1] == 0
+        boundaries.add((before[0].rotation, after[0].rotation))
+    assert boundaries == {(0, 6), (6, 4), (4, 2), (2, 0)}
+
+
+def test_late_lanes_picked():
+    result = frame_result("late_lanes")
+    lanes = {}
+    for user in (10, 14):
+        assert sorted(result.users[user].paths) == sorted(sent_delays("late_lanes", user))
+        for delay in result.users[user].paths:
+            item, lane, late = model.delay_lane(delay, gen_cases.LANES)
+            lanes[delay] = (item.rotation, lane, late)
+    assert lanes[56] == (6, 2, False) and lanes[57] == (6, 3, True)
+    assert lanes[112] == (4, 4, False) and lanes[113] == (4, 5, True)
+    assert lanes[10] == (6, 4, True)
+
+
+def test_top_delays_stay_in_range():
+    _, _, _, _, samples, result = case_runs("top_delays")[0]
+    words = gen_cases.code_words()
+    for user, delay in ((2, 252), (5, 253), (9, 254), (12, 255)):
+        assert result.users[user].paths[0] == delay
+        assert 0 not in result.users[user].paths and 1 not in result.users[user].paths
+    # the echoes beyond the search would be the strongest delays of their users
+    for user, echo in ((2, 257), (9, 256)):
+        energy = energy_at(samples, model.chip_bits(words, user), echo)
+        assert energy > max(result.users[user].energies)
+        item, lane, _ = model.delay_lane(echo, gen_cases.LANES)
+        assert item.base == 252 and lane not in item.reported
 
 
 def test_one_path_user_is_cancelled():
