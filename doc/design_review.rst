@@ -79,7 +79,8 @@ open.
        of up to 260.
      - minor
      - A prefetch cycle, a lane valid flag, and lanes past 255 kept out of the picker.
-     - not applicable: the build is fixed at 8 lanes, where one row pair serves every pass
+     - superseded by the staggered windows of the lane-count change below, which need no third row (L1 to
+       L6)
    * - R10
      - The window's farthest bit travels about 2 mm, not 1.2 mm.
      - minor
@@ -104,3 +105,83 @@ open.
        user again on the residual before its combining passes would add about 2,100 cycles a user. The
        soft symbols still match the model bit for bit, so the bench is not affected.
      - open: listed as a weakness; the model's case summaries give the figures
+
+Lane count change
+-----------------
+
+The change from 8 to 6 lanes with staggered windows was read against the requirements, the plan and the
+8-lane specification before the RTL was written (L1 to L6), and the RTL was then read against the
+specification for faults (V1 to V3). The staggered-window arithmetic held in both readings: the late lanes
+at each r, their samples and chips, the 22 passes of 65 cycles, the last pass, and combining at every
+d mod 8. The cases named below were each run on a copy of the RTL with the fault they target, and failed
+there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - 8 lanes gave 43,866 cells against the planned 31,000, while 6 lanes come nearer. The 8-lane build was
+       kept only because the search-time limit was written for 8 lanes.
+     - serious
+     - 6 lanes with staggered windows, and the search-time limit scaled to 2,806 cycles.
+     - synthesis at 6 lanes, 41,122 cells (Orangite-MUD specification, Floorplan); ``FIGURE
+       search_cycles`` 2,798 in every bench run
+   * - L2
+     - The 8-lane core of 3,607.68 by 1,035.72 um gives 44.9% at 6 lanes, and the floorplan stage stops at
+       more than half a point from 46%.
+     - serious
+     - The outline is derived from the 6-lane synthesis at 46% and 3.5, and frozen with the RTL.
+     - floorplan stage on flow/outline.tcl (45.9%), scripts/check_floorplan.py on the placed block
+   * - L3
+     - The rotation came from a static register, so with r changing at every pass boundary the last row
+       pairs of a pass were rotated by the next pass's r.
+     - serious
+     - The rotation and the late flags travel with each request through the issue, pin, access and read
+       stages.
+     - case ``residues`` (paths either side of a boundary at every r); on a copy with the rotation taken at
+       capture, 15 of 16 bench runs failed, ``residues`` on a stored energy
+   * - L4
+     - A search-time limit of 2,827 would also pass a scheduler that runs every pass at 65 cycles (about
+       2,817).
+     - minor
+     - The limit is 2,806, the 2,774 read cycles and the 8-lane build's 32 cycles of fill.
+     - the bench's SEARCH_CYCLES window of 2,774 to 2,806, equal in every frame; on a copy with every pass at
+       65 cycles, 15 of 16 runs failed at 2,819. One extra 65-cycle pass (about 2,799) is not caught at the
+       ports; the model's test of the pass plan covers the plan only
+   * - L5
+     - At r = 6 the energies arrive as 000111 and then 111000, which the picker's check of equal arrival
+       took as an error.
+     - minor
+     - The picker's assertion expects the on-time lanes together and the late lanes exactly one cycle later.
+     - on a copy with a late lane's energy two cycles late, the assertion fired in 15 of 16 runs
+   * - L6
+     - A 2:1 chip select after the chip register put a mux in front of 48 sign-select inputs on a path with
+       41 ps at slow.
+     - minor
+     - The late chips are chosen ahead of each lane's chip register, from the lane's copy of the previous
+       cycle's chips, and each sample is signed on its way into the lane input register.
+     - lane paths at placement of run r3: +0.216 ns at slow; case ``late_lanes``, which failed on a copy that
+       signs late lanes with the current chips (11 of 16 runs)
+   * - V1
+     - Each late flag was one register in the scheduler driving about 300 selects in a lane 1.5 mm away,
+       the structure that missed setup and slew in run r1.
+     - minor
+     - The lanes hold the late flag in keep copies, one for each sample and one for the controls, loaded
+       when the row pair is captured.
+     - electrical checks and the window group at placement of run r3 (+0.999 ns) and after routing
+   * - V2
+     - At 6 lanes lane 2 is never late, but its late selects were built, since the pass base has no reset.
+     - minor
+     - A lane that no pass base makes late is tied on time at elaboration.
+     - the 6-lane netlist has late copies in lanes 3 to 5 only
+   * - V3
+     - The specification's floorplan still gave the 8-lane outline as frozen.
+     - minor
+     - The Floorplan section gives the 6-lane synthesis and the derived outline.
+     - the floorplan stage

@@ -224,7 +224,8 @@ pipeline fill is paid once per user. The last pass (base 252) also runs 65 cycle
 would test delays 256 and 257, which wrap in the 8-bit delay field, so they are kept out of the picker.
 ``search_cycles`` counts from the user's first residual read request to the picker's last
 channel-estimate write request, and must stay at or under 2,806, which is the 2,774 read cycles and the
-same 32 cycles of fill as the 8-lane build.
+same 32 cycles of fill as the 8-lane build. The RTL takes exactly 2,798 cycles, 24 cycles from the last read
+to the picker's last write, whatever the frame, and the testbench holds it to that figure.
 
 The rotation and each lane's late flag belong to the row pair that was requested. They travel with the
 request through the pin, access and read stages, because ``r`` changes at every pass boundary (0, 6, 4,

@@ -228,11 +228,13 @@ def cases():
                 "from a 65-cycle pass (r = 4, late lane 5) to a 64-cycle pass (r = 2) at 17 and 18, 113 and 114, "
                 "and 233 and 234, and of a boundary from a 64-cycle to a 65-cycle pass at 149 and 150. User 13 "
                 "has paths at 35 and 227 (late lane 5 at r = 6, before a 65-cycle pass) and at 96 and 168 "
-                "(lane 0 after a 64-cycle pass).",
-        user_mask=(1 << 1) | (1 << 8) | (1 << 13),
+                "(lane 0 after a 64-cycle pass). User 4 has a single path at 31, whose neighbour 32 must be "
+                "dropped, at the one delay whose number shares all but bit 5 with delay 0.",
+        user_mask=(1 << 1) | (1 << 4) | (1 << 8) | (1 << 13),
         frames=[Frame(seed=801, noise=2.0, transmitters=[
             Transmitter(1, [SignalPath(17, 400, 40), SignalPath(113, 370, -60), SignalPath(149, 340, 120),
                             SignalPath(233, 320, -150)]),
+            Transmitter(4, [SignalPath(31, 700, 40)]),
             Transmitter(8, [SignalPath(18, 390, -110), SignalPath(114, 360, 20), SignalPath(150, 330, 75),
                             SignalPath(234, 310, -30)]),
             Transmitter(13, [SignalPath(35, 380, 170), SignalPath(96, 350, -90), SignalPath(168, 330, 10),

@@ -30,6 +30,7 @@ module orangite_mud_tb;
   localparam int SYMBOL_LINES = 257;
   localparam int SEARCH_READS = 2774;
   localparam int SEARCH_LIMIT = 2806;
+  localparam int SEARCH_EXACT = 2798;
   localparam int LOAD_LIMIT = 4100;
 
   // The specification puts a four-user frame at about 47,000 cycles. We allow 5% over that figure.
@@ -797,6 +798,12 @@ module orangite_mud_tb;
     end
     if (case_users != 0 && (search_cycles < SEARCH_READS || search_cycles > SEARCH_LIMIT)) begin
       fail($sformatf("SEARCH_CYCLES is %0d, expected %0d to %0d", search_cycles, SEARCH_READS, SEARCH_LIMIT));
+    end
+
+    // The specification gives the search time exactly, so that a picker that ends its writes early or a
+    // scheduler that adds a read cycle shows here.
+    if (case_users != 0 && search_cycles != SEARCH_EXACT) begin
+      fail($sformatf("SEARCH_CYCLES is %0d, the specification gives %0d", search_cycles, SEARCH_EXACT));
     end
 
     // The pass lengths show at the ports only in this sum. It depends on the lane count alone, so every frame
