@@ -20,6 +20,7 @@ r0      routed      -0.682    -11.04    -0.138    0         0      3.827 (die)  
 r1      signoff     -0.682    -11.04    -0.138    0         0      3.827 (die)   r1_first_full.rst
 r2p     placed      +0.030    0         -0.719    not run   --     1.870         r2_frozen_rtl.rst
 r2      signoff     +0.036    0         +0.102    0         DRCN   3.840 (die)   r2_frozen_rtl.rst
+b3      bench       --        --        --        --        --     --            b3_survivors.rst
 ======  ==========  ========  ========  ========  ========  =====  ============  ==========================
 
 The placements p1 to p3 ran the same flow (make reports) on 8 threads in about 9 minutes, with a core of
