@@ -387,14 +387,26 @@ given in the integration notes.
 Clock tree
 ----------
 
-``clk`` enters at the west pin and is carried by a buffered wire to the middle of the strip, where the tree
-builder (TritonCTS) roots an H-tree over all sinks. Its branches alternate along and across the strip, with
-buffers every 200 um, and end in clusters of at most 8 sinks within 60 um. A tree driven from one end would
-differ by about 0.8 to 1.8 ns between its ends, against a skew target of 0.6 ns. Every clock gate starts a
-tree of its own, and the builder balances the gated trees, the SRAM clock pins and the ungated flops to one
-insertion delay, with delay buffers on the shorter branches. No buffer drives more than 8 loads, so a root
-buffer with more is split into copies on the same input. The explicit trunk with eight equal taps that the
-Orangite-MUD architecture describes (Power grid and clock tree) is not built, since the H-tree already
-reaches every region along equal branches. Skew must be at most 0.6 ns over every core-domain sink
-(flip-flops and macro clock pins) at every corner, and scripts/clock_skew.tcl measures it with the
-insertion delay. ``pclk`` has a small tree of its own in the west flank.
+``clk`` enters at the west pin at mid-height (y = 549 um). A ``sg13g2_buf_16`` about 595 um in drives the
+wire on to the root buffer at x = 1,695 um, about 95 um west of the core's middle, so the root sits where
+the strip's two halves meet. From the root the tree builder (TritonCTS) runs an H-tree along the strip:
+trunk buffers every 200 to 260 um out to branch points at about a quarter and three quarters of the length,
+then branches across the strip to 16 taps, and below them local trees whose leaf buffers drive at most 8
+sinks within 60 um. Every clock gate starts a tree of its own, and the builder balances the gated trees,
+the SRAM clock pins and the ungated flops to one insertion delay, with delay buffers on the shorter
+branches, so a sink lies up to 27 buffers below the pin. Every tree buffer is a ``sg13g2_buf_16``, and no
+buffer drives more than 8 loads, so a root buffer with more is split into copies on the same input.
+
+Each tree net whose loads are all tree buffers, from the pin to the last buffer above the leaf clusters,
+is routed with a non-default rule of double spacing on Metal1 to Metal5 (``clock_trunk``), against
+crosstalk along the 3.6 mm strip. The leaf nets that drive flops, clock gates and SRAM clock pins keep the
+default rule. The rule is applied after the tree's timing repair, since the tree builder's own rule stopped
+that repair (ODB-0445).
+
+A tree driven from one end would differ by about 0.8 to 1.8 ns between its ends, against a skew target of
+0.6 ns. Skew must be at most 0.6 ns over every core-domain sink (flip-flops and macro clock pins) at every
+corner, over the whole block and in each third of the strip (west, middle and east), and
+scripts/clock_skew.tcl measures both with the insertion delay. The explicit trunk with eight equal taps
+that the Orangite-MUD architecture describes (Power grid and clock tree) is not built, since the H-tree
+reaches every region along equal branches. ``pclk`` has a small tree of its own in the west flank, rooted
+near the APB pins.

@@ -238,7 +238,7 @@ def cases():
             Transmitter(8, [SignalPath(18, 390, -110), SignalPath(114, 360, 20), SignalPath(150, 330, 75),
                             SignalPath(234, 310, -30)]),
             Transmitter(13, [SignalPath(35, 380, 170), SignalPath(96, 350, -90), SignalPath(168, 330, 10),
-                             SignalPath(227, 300, 135)]),
+                             SignalPath(227, 380, 135)]),
         ])]))
 
     table.append(Case(

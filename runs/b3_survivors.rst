@@ -16,8 +16,10 @@ survivors:
 
 Two got better tests. Mutant 19 is b2's mutant 22 again: the picker's left-neighbour rule treats delay 32
 like delay 0. Its test had been a path at 31, which left the ``pass_edges`` case when the case moved to the
-6-lane pass boundaries. User 4 of ``pass_edges`` now has a single strong path at 31. On an RTL copy with the
-mutant, 6 of the 16 bench items fail on the picker's assertion that adjacent delays were kept. Mutant 101
+6-lane pass boundaries. User 4 of ``pass_edges`` now has a single strong path at 31 (and user 13's path at 227 is
+stronger, so that it stays among that user's four). On an RTL copy with the mutant, 6 of the 16 bench items
+fail on the picker's assertion that adjacent delays were kept, and with that assertion taken out of the copy
+the ``neighbours`` run still fails at the ports, on the order of the soft symbols. Mutant 101
 raises the picker's done at its first estimate write instead of its fourth, which ends the search timer two
 cycles early (2,796 against 2,798), inside the 2,806 limit. The specification now gives the search time
 exactly, and the bench holds SEARCH_CYCLES to 2,798. On the mutant copy 11 of 16 items fail.
