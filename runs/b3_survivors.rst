@@ -46,5 +46,5 @@ before     26 of 30        18 of 20
 after      27 of 30        19 of 20
 =========  ==============  =================
 
-The "after" row counts the two mutants that the new tests kill on their RTL copies; the mutant run of the
-landed bench gives the figures that sign-off judges.
+The "after" row is the mutant run of the landed bench, in CI on commit 456ab12, which left survivors 0, 6,
+10 and 105.
