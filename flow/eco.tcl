@@ -73,6 +73,27 @@ if {[llength $bare]} {
     buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 }
 
+# A round with nothing to repair passes the database through, since a detailed route of an unchanged block
+# took ten minutes and changed nothing.
+sta::redirect_string_begin
+report_check_types -max_fanout -violators
+set fanout_report [sta::redirect_string_end]
+if {$split == 0 && [llength $bare] == 0 && [sta::worst_slack -scene slow -max] >= 0.0 &&
+    [sta::worst_slack -scene slow -min] >= 0.0 && [sta::worst_slack -scene fast -min] >= 0.0 &&
+    [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
+    [regexp -all {VIOLATED} $fanout_report] == 0} {
+    global_route -end_incremental
+    if {[check_antennas]} {
+        error "ECO: antenna violations in a block with nothing to repair"
+    }
+    check_macros
+    check_supplies
+    check_constraints
+    puts "ECO: nothing to repair, database passed through"
+    save_stage $::env(ECO_TO)
+    exit
+}
+
 # Electrical limits
 # repair_design times the nets that it looks at with its own estimate, so it leaves some that the extracted
 # wires put over the limit. The driver of each of those is given the next drive strength of its cell.
