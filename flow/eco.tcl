@@ -73,12 +73,34 @@ if {[llength $bare]} {
     buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 }
 
+# Macro outputs
+# repair_design neither sizes a macro nor always buffers its net, and left an SRAM data output over its
+# capacitance limit (u_estimates A_DOUT[3], 0.07 pF against 0.06 pF, in run r3). Such a net gets a buffer at
+# the pin, which takes over its loads.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set cap_report [sta::redirect_string_end]
+set macro_buffers 0
+foreach line [split $cap_report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> name]} continue
+    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || [$iterm getIoType] ne "OUTPUT"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set base macro_buffer_$::env(ECO_TO)_$macro_buffers
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 \
+        -net [sta::find_net [[$iterm getNet] getName]] -buffer_name $base]]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr macro_buffers
+}
+puts "Macro outputs: $macro_buffers over the capacitance limit, buffered at the pin"
+
 # A round with nothing to repair passes the database through, since a detailed route of an unchanged block
 # took ten minutes and changed nothing.
 sta::redirect_string_begin
 report_check_types -max_fanout -violators
 set fanout_report [sta::redirect_string_end]
-if {$split == 0 && [llength $bare] == 0 && [sta::worst_slack -scene slow -max] >= 0.0 &&
+if {$split == 0 && [llength $bare] == 0 && $macro_buffers == 0 && [sta::worst_slack -scene slow -max] >= 0.0 &&
     [sta::worst_slack -scene slow -min] >= 0.0 && [sta::worst_slack -scene fast -min] >= 0.0 &&
     [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
     [regexp -all {VIOLATED} $fanout_report] == 0} {
