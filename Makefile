@@ -245,7 +245,7 @@ check-views: $(COMMITTED) doc/integration.rst scripts/check_views.tcl
 .PHONY: signoff
 signoff: gds views
 	status=0; \
-	for check in signoff-run check-scan clock-skew check-window four-state check-floorplan; do \
+	for check in signoff-run check-scan clock-skew check-window check-views four-state check-floorplan; do \
 		$(MAKE) --no-print-directory $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status

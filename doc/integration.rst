@@ -1,109 +1,279 @@
 Orangite-MUD integration notes
 ==============================
 
-Orangite-MUD is delivered as one hard block, ``orangite_mud``, for the gateway modem chip. It sits in a
+Orangite-MUD is delivered to the gateway modem chip as one hard block, ``orangite_mud``, which sits in the
 strip between the receive front end to the south and the modem controller to the north. These notes give
-what the chip's floorplan, clock tree, power grid and timing need from the block. Figures that the flow
-has not produced yet are marked open.
+what the chip's floorplan, clock tree, power grid and timing need from the block, and how the hand-off views
+were made and tried.
 
-Outline and views
------------------
+Figures come from run r3, the 6-lane build that the views were made from. The few marked (r2) come from run
+r2, the earlier 8-lane build, and were not repeated on r3.
 
-The outline is frozen with the RTL. The die is 3,627.84 by 1,058.40 um, and the core inside it is 3,607.68
-by 1,035.72 um, about 10 um in from each edge. ``make views`` writes the hand-off views from the routed
-database:
-
-==========================  ==========================================================
-view                        contents
-==========================  ==========================================================
-orangite_mud.gds            the filled layout
-orangite_mud.lef            abstract with pins and obstructions on Metal1 to TopMetal1
-orangite_mud.v              final netlist
-orangite_mud_slow.lib       timing model at 1.08 V and 125 C
-orangite_mud_fast.lib       timing model at 1.32 V and -40 C
-orangite_mud_slow.spef      parasitics, capacitance scaled by 1.12 as sign-off's slow corner
-orangite_mud_fast.spef      parasitics, capacitance scaled by 0.88 as sign-off's fast corner
-orangite_mud.sdc            the functional constraints as read on the routed block
-==========================  ==========================================================
-
-Each timing model is written in a session with only its own corner loaded, and without the SDC's driving
-cells, so the chip's own drivers and clock latency apply.
-
-Pins
-----
-
-====================  =====  ==========================================================
-group                 edge   placement
-====================  =====  ==========================================================
-``smp_*``             south  within x < 700 um, facing the front end's stream outputs
-``sym_*``, ``apb_*``  north  within x < 200 um, facing the modem controller
-``clk``, ``pclk``     west   middle of the west edge, the clock pins next to each other
-resets, scan          west   beside the clocks
-====================  =====  ==========================================================
-
-Pins on the north and south edges are on Metal2, and pins on the west edge on Metal3, each 0.2 um wide
-on the routing grid. In order along each edge:
-
-- south, from x = 10 um to 680 um: ``smp_ready``, ``smp_valid``, ``smp_first``, ``smp_data[0]`` to
-  ``smp_data[47]``;
-- north, within x < 196 um: the APB pins, then the ``sym_*`` pins;
-- west, from south to north: the scan inputs, ``scan_en``, ``test_mode``, ``presetn``, ``pclk``, ``clk``
-  at mid-height, ``rst_n``, then the scan outputs.
-
-Signal routing of the block uses Metal1 to Metal5, so the chip may route over
-the block on TopMetal1 between the block's supply straps and freely on TopMetal2.
-
-Clocks and resets
------------------
-
-``clk`` is the core clock, 115 MHz, and ``pclk`` the APB clock, 50 MHz. The two are asynchronous, and every
-crossing inside the block is synchronized. The block's own clock tree starts at the ``clk`` pin and is
-balanced inside the block, so the chip's tree only needs to deliver the clock to the pin. From the pin, the
-insertion delay to the block's registers and SRAM clock pins is 2.77 to 3.26 ns at the slow corner and 1.24
-to 1.44 ns at the fast corner (run r2), and the hand-off timing models carry it. In scan shift
-both clocks run at 25 MHz. ``rst_n`` and ``presetn`` are active low and asynchronous, and must stay low
-for at least 4 ``pclk`` and 4 ``clk`` periods (80 ns at the functional clocks).
-
-Interface timing
+Outline and pins
 ----------------
 
-The budgets that the block meets at its pins, with clocks counted from the mean arrival at the block's
-registers:
+The outline is frozen with the RTL. The die is 3,600.48 by 1,047.06 um, and the core inside it is 3,580.32
+by 1,024.38 um, about 10 um in from each edge. The abstract's obstructions cover Metal1 to TopMetal1 from
+the west edge to the east edge of the core, leaving the die's 10 um east margin open, and the block draws
+nothing on TopMetal2. The chip can therefore route across the block on TopMetal2 only.
 
-.. list-table::
-   :header-rows: 1
+Signal pins are 0.2 um wide and 1 um deep, on the routing track grid. The table gives each edge's pins in
+order, from west to east or from south to north, and the span that must hold them. The east edge has no
+pin.
 
-   * - ports
-     - input delay
-     - output delay
-   * - ``smp_valid``, ``smp_first``, ``smp_data``
-     - 3.5 ns
-     -
-   * - ``smp_ready``
-     -
-     - 3.5 ns
-   * - ``sym_ready``
-     - 3.9 ns
-     -
-   * - ``sym_valid``, ``sym_data``, ``sym_user``, ``sym_index``
-     -
-     - 3.9 ns
-   * - ``apb_*``
-     - 10 ns
-     - 10 ns
+=====  ======  =============  ===========================================================================
+edge   layer   span (um)      pins, in order
+=====  ======  =============  ===========================================================================
+south  Metal2  x 10 to 700    ``smp_ready``, ``smp_valid``, ``smp_first``, ``smp_data[0]`` to
+                              ``smp_data[47]``
+north  Metal2  x 10 to 200    ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr[0]`` to ``apb_addr[11]``,
+                              ``apb_wdata[0]`` to ``apb_wdata[31]``, ``apb_rdata[0]`` to ``apb_rdata[31]``,
+                              ``apb_ready``, ``apb_slverr``, ``apb_irq``, ``sym_ready``, ``sym_valid``,
+                              ``sym_data[0]`` to ``sym_data[7]``, ``sym_user[0]`` to ``sym_user[3]``,
+                              ``sym_index[0]`` to ``sym_index[3]``
+west   Metal3  y 400 to 660   ``scan_in[0]`` to ``scan_in[8]``, ``scan_en``, ``test_mode``, ``presetn``,
+                              ``pclk``, ``clk``, ``rst_n``, ``scan_out[0]`` to ``scan_out[8]``
+=====  ======  =============  ===========================================================================
+
+In the abstract the pins lie at x = 30.24 to 680.16 um on the south edge (12.96 um apart), x = 12.00 to
+195.84 um on the north edge and y = 412.86 to 644.70 um on the west edge (10.08 um apart), with ``clk`` at
+y = 543.9 um, level with the middle of the channel where the block's clock tree starts.
+
+Clocks
+------
+
+``clk`` runs at 115 MHz and ``pclk`` at 50 MHz. The two are asynchronous, and every crossing between them is
+synchronized inside the block. Each clock's tree starts at its pin and is balanced inside the block (an
+H-tree rooted at the middle of the strip for ``clk``), so the chip's tree delivers each clock to its pin and
+no further. The insertion delay from the pin to the registers and SRAM clock pins, for a rising edge, is:
+
+========  ======  ========================  =================================================
+clock     corner  timing models             skew script (make clock-skew)
+========  ======  ========================  =================================================
+``clk``   slow    2.212 to 2.947 ns         2.594 to 3.300 ns, mean 2.913 ns
+``clk``   fast    1.004 to 1.330 ns         1.159 to 1.460 ns, mean 1.305 ns
+``pclk``  slow    0.661 to 0.765 ns         not measured
+``pclk``  fast    0.311 to 0.352 ns         not measured
+========  ======  ========================  =================================================
+
+The models carry the delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at the clock pin,
+without derates and for an ideal edge at the pin. The skew script drives the pin from a ``sg13g2_buf_4``, as
+the block's constraints do, and applies the 5% late derate to every sink. That driver adds 0.12 ns at slow
+into the pin, and its slower edge makes the first clock buffer about 0.06 ns slower still,
+which the models cannot show.
+
+The port budgets below count from the mean arrival of the clock at the block's registers, not from the pin.
+The chip's tree must therefore reach the block's ``clk`` pin earlier than the registers of the front end and
+the modem controller that exchange the sample stream and the soft symbols with the block, by the block's own
+insertion delay. That lead is 2.70 ns at slow and 1.21 ns at fast, as the views check places the neighbours. For
+``pclk`` the lead over the APB master's registers is 0.84 ns at slow and 0.38 ns at fast. The block's
+delay falls by about 1.5 ns from slow to fast, so the chip's extra delay to the neighbours must be made of
+buffers that scale with the corner as the block's do, not of wire alone. Whatever skew the chip's tree
+leaves between the block's pin and those neighbours counts against the budgets.
+
+Each model must be read in a session of its own corner, or the chip must be timed with propagated clocks.
+With both models loaded in one OpenSTA session, an ideal-clock analysis takes the block's clock tree delay
+from the first model read at every corner, so the fast corner was timed with the slow corner's 2.43 ns in a
+trial of the r2 views (r2).
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``presetn`` the APB side. Both are active low, asserted asynchronously,
+and released through a two-stage synchronizer in their own domain, so the chip may release them at any time.
+Each must be held low for at least 4 ``clk`` periods and 4 ``pclk`` periods, which is 80 ns at the functional
+clocks and 160 ns in scan shift. The block's constraints bound the paths from either reset pin to its first
+registers at 8 ns. What a reset of one domain alone does is given in the Orangite-MUD interface
+specification, sections Reset and Resets meeting requests.
+
+Scan
+----
+
+The block has full scan in 9 chains, stitched by location after placement. Chains 0 to 7 are on ``clk`` and
+chain 8 on ``pclk``, and no chain mixes clocks.
+
+===============  ========  ===============
+chains           clock     length
+===============  ========  ===============
+0, 3, 4, 6, 7    ``clk``   884 flops
+1, 2, 5          ``clk``   883 flops
+8                ``pclk``  87 flops
+===============  ========  ===============
+
+In the functional mode ``test_mode`` and ``scan_en`` must be held low. For a test, ``test_mode`` is held high
+throughout, which enables every clock gate and takes both resets around their synchronizers, and ``rst_n``
+and ``presetn`` are held high. Both clocks run at 25 MHz (40 ns). With ``scan_en`` high, each rising edge of
+a chain's clock moves it by one flop, from ``scan_in[i]`` towards ``scan_out[i]``, so a chain of n flops is
+loaded and unloaded in n cycles of its clock. One capture cycle is given with ``scan_en`` low. In shift the
+block meets input and output delays of 10 ns on every port (constraints/shift.sdc). The timing models cover
+the functional mode only.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V at the slow corner). Its
-supply pins are its TopMetal1 straps, 4 um wide, which run north to south across the strip. There are 48
-of each net, a ``VDD`` and ``VSS`` pair every 75.6 um. Below them, Metal5 straps run along the strip every
-37.8 um, and each SRAM has its own Metal5 grid over its Metal4 supply pins. The block puts nothing on
-TopMetal2.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V at the slow corner). Its supply
+pins are its TopMetal1 straps, 4 um wide, which run north to south across the strip from y = 11.12 to
+1,035.94 um. There are 47 ``VDD`` and 48 ``VSS`` straps, a pair every 75.6 um. Below them, Metal5 straps
+run along the strip every 37.8 um over the Metal1 rails, and each SRAM has its own Metal5 grid over its
+Metal4 supply pins.
 
-The chip is expected to feed the block from TopMetal2 straps that run east to west and cross every
-TopMetal1 strap. The sign-off of the static drop assumes one ``VDD`` strap every 200 um from y = 110 um
-and one ``VSS`` strap every 200 um from y = 210 um (block coordinates), and feeds the grid only at those
-240 crossings of each net (scripts/power_sources.py). A chip grid with a wider pitch needs the drop
-rechecked. The block's limit is 3% of the supply, so the chip's own drop from its pads to the block must
-be budgeted on top of it.
+The chip feeds the block from TopMetal2 straps that run east to west and cross every TopMetal1 strap, with a
+via at each crossing. The block's static-drop sign-off assumes one ``VDD`` strap every 200 um from y = 110 um
+and one ``VSS`` strap every 200 um from y = 210 um (block coordinates), and takes the supply as ideal at
+those 240 crossings of each net (scripts/power_sources.py). A chip grid with a wider pitch, or fewer
+crossings, needs the drop rechecked.
+
+The static drop is limited to 3% of the supply per rail over the chip and the block together, since their
+drops add. Inside the block, with the bench's workload activity at the typical corner (77.6 mW), it is
+0.11% on ``VDD`` and 0.06% on ``VSS`` (r2). The block thus takes under a twentieth of the limit, and the
+chip's grid from the pads to the crossings may drop the remaining 2.89%.
+
+The chip's TopMetal2 straps over the block must keep the kit's rule TM2.bR (IHP SG13G2 layout rules, section
+5.25 TopMetal2): two TopMetal2 lines at least 5.0 um apart where one of them is wider than 5.0 um and they
+run side by side for more than 50 um. The straps cross the whole block, over 3.6 mm, so every strap wider
+than 5 um needs 5 um to its neighbours, in the chip's rings too. Narrower lines need the 2.0 um of TM2.b. The
+kit's KLayout deck checks TM2.bR only with its recommended rules enabled. The block draws nothing on
+TopMetal2, so the rule binds only the chip's own shapes.
+
+Port budgets
+------------
+
+The functional constraints (constraints/func.sdc) give these budgets. Delays count from the mean arrival of
+the port's clock at the block's registers. Each input is driven by a ``sg13g2_buf_4`` and each output
+loaded with 10 fF, and every minimum delay is 0 ns. Bits 1:0 of ``apb_addr`` are not read.
+
+========================================================================  ========  ===========  ============
+ports                                                                     clock     input delay  output delay
+========================================================================  ========  ===========  ============
+``smp_valid``, ``smp_first``, ``smp_data``                                ``clk``   3.5 ns
+``smp_ready``                                                             ``clk``                3.5 ns
+``sym_ready``                                                             ``clk``   3.9 ns
+``sym_valid``, ``sym_data``, ``sym_user``, ``sym_index``                  ``clk``                3.9 ns
+``apb_addr``, ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_wdata``   ``pclk``  10 ns
+``apb_rdata``, ``apb_ready``, ``apb_slverr``, ``apb_irq``                 ``pclk``               10 ns
+``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``      ``clk``   2 ns         2 ns
+``scan_in[8]``, ``scan_out[8]``                                           ``pclk``  2 ns         2 ns
+========================================================================  ========  ===========  ============
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the routed database into build/orangite_mud/views/, and copies the
+abstract, the timing models and the constraints to views/, where they are committed. Each committed view
+begins with a comment line that names ``make views`` and flow/7_views.tcl, and none holds a date or a path.
+The sign-off check ``rebuilt`` holds each to a fresh build: the LEF and the SDC word for word, and the
+Liberty figures within 1% or 0.5 ps.
+
+===========================  =========  ==============================================================
+view                         committed  how it is built
+===========================  =========  ==============================================================
+orangite_mud.gds             no         the routed layout with its filler cells (6_final.gds), streamed
+                                        by KLayout from the final DEF
+orangite_mud.lef             yes        ``write_abstract_lef -bloat_occupied_layers``: the pins, the
+                                        supply straps, and an obstruction over each layer that the
+                                        block uses
+orangite_mud.v               no         ``write_verilog`` of the routed block with its filler cells,
+                                        without supply pins
+orangite_mud_slow.spef       no         OpenRCX with the platform's rules and the technology LEF's cut
+                                        resistances, capacitance scaled by 1.12 as in sign-off
+orangite_mud_fast.spef       no         as the slow one, capacitance scaled by 0.88
+orangite_mud.sdc             yes        ``write_sdc`` of constraints/func.sdc as sign-off reads it at
+                                        the slow corner, with the budgets resolved against the mean
+                                        clock arrival
+orangite_mud_slow.lib        yes        ``write_timing_model`` in a session with only the slow
+                                        corner's libraries, constraints read without driving cells
+orangite_mud_fast.lib        yes        as the slow one, at the fast corner
+===========================  =========  ==============================================================
+
+The models and the SDC are written from the libraries that sign-off reads: the kit's standard-cell Liberty,
+revision 0.1.4, and the kit's SRAM views (characterized at -55 C for the fast corner). The SDC names
+registers inside the block as the references of its budgets, so it records the budgets and serves the
+block's own timing, and the chip times the block through the models. The views in the repository were built
+from run r3's routed database.
+
+Views tried as the chip uses them
+---------------------------------
+
+``make check-views`` reads the committed abstract and both models into OpenROAD, links a top with one
+instance of the block, and places it at the origin of a die of the block's size. It holds the pins to the
+table above, the supply pins to TopMetal1 alone, and the abstract to nothing on TopMetal2. It then times the
+sample, symbol and APB ports through each model against the SDC view's budgets, with propagated clocks
+driven as the SDC view drives them and the neighbours' registers clocked later by the middle of the model's
+insertion delay. Last, it compares that delay with the skew script's output, to 0.1 ns for the figures and
+to 0.02 ns for their spread. It fails on any mismatch. On run r3's views, with the die figures of an earlier version of these notes, it
+failed once:
+
+::
+
+  check_views: FAIL the abstract is 3600.48 x 1047.06 um, against the notes' 3627.84 x 1058.40 um
+
+With the notes brought up to date it reads, on r3's views:
+
+::
+
+  check_views: die 3600.48 x 1047.06 um, instance at the origin, R0
+  check_views: south  51 pins on Metal2, x = 30.24 to 680.16 um, in the table's order
+  check_views: north 100 pins on Metal2, x = 12.00 to 195.84 um, in the table's order
+  check_views: west   24 pins on Metal3, y = 412.86 to 644.70 um, in the table's order
+  check_views: every signal pin on its edge, layer and span
+  check_views: VDD 47 straps on TopMetal1, x = 49.88 to 3527.48 um, pitch 75.60 um
+  check_views: VSS 48 straps on TopMetal1, x = 12.08 to 3565.28 um, pitch 75.60 um
+  check_views: TopMetal2: no shape; the abstract draws on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
+  check_views: slow model: setup and hold arcs at every budgeted input, a clock-to-output arc at every budgeted output
+  check_views: fast model: setup and hold arcs at every budgeted input, a clock-to-output arc at every budgeted output
+  check_views: slow clk  at the pin after 0.122 ns, in the block 2.212 to 2.947 ns more, neighbours at 2.702 ns
+  check_views: slow pclk at the pin after 0.129 ns, in the block 0.661 to 0.765 ns more, neighbours at 0.842 ns
+  check_views: slow sample_inputs   50 ports, setup slack 0.927 ns, hold slack 0.685 ns
+  check_views: slow sample_ready     1 ports, setup slack 2.834 ns, hold slack 1.609 ns
+  check_views: slow symbol_outputs  17 ports, setup slack 3.580 ns, hold slack 0.504 ns
+  check_views: slow symbol_ready     1 ports, setup slack 3.138 ns, hold slack 0.709 ns
+  check_views: slow apb_inputs      47 ports, setup slack 7.414 ns, hold slack 0.791 ns
+  check_views: slow apb_outputs     35 ports, setup slack 8.543 ns, hold slack 0.463 ns
+  check_views: slow clk insertion delay with the driver and derates: models 2.217 to 3.223 ns, skew script 2.284 to 3.300 ns
+  check_views: fast clk  at the pin after 0.044 ns, in the block 1.004 to 1.330 ns more, neighbours at 1.211 ns
+  check_views: fast pclk at the pin after 0.050 ns, in the block 0.311 to 0.352 ns more, neighbours at 0.382 ns
+  check_views: fast sample_inputs   50 ports, setup slack 3.484 ns, hold slack 0.207 ns
+  check_views: fast sample_ready     1 ports, setup slack 4.133 ns, hold slack 0.569 ns
+  check_views: fast symbol_outputs  17 ports, setup slack 4.133 ns, hold slack 0.184 ns
+  check_views: fast symbol_ready     1 ports, setup slack 3.953 ns, hold slack 0.256 ns
+  check_views: fast apb_inputs      47 ports, setup slack 8.626 ns, hold slack 0.263 ns
+  check_views: fast apb_outputs     35 ports, setup slack 9.062 ns, hold slack 0.159 ns
+  check_views: fast clk insertion delay with the driver and derates: models 0.996 to 1.443 ns, skew script 1.009 to 1.460 ns
+  check_views: PASS
+
+With ``smp_valid`` moved to x = 900 um in a copy of the abstract, the same check fails:
+
+::
+
+  check_views: FAIL pin smp_valid is on the south edge, Metal2, at x = 900.12 um, against south, Metal2, x 10 to 700 um
+  check_views: FAIL the south edge's pin order departs from the table at position 1: smp_first where the table has smp_valid
+  check_views: FAIL, 2 mismatches
+
+The models do not time the inputs as closely as the block's own timing does. At slow, the block's paths
+timed in OpenROAD with sign-off's libraries and constraints leave less slack at the inputs than the models
+show, and slightly more at the outputs (r2, not repeated on r3):
+
+==================  ================================  ================================
+ports               block, setup and hold slack       models, setup and hold slack
+==================  ================================  ================================
+sample inputs       0.543 ns, 0.164 ns                0.827 ns, 0.364 ns
+``sym_ready``       2.770 ns, 0.619 ns                2.995 ns, 0.844 ns
+APB inputs          7.271 ns, 0.607 ns                7.400 ns, 0.678 ns
+``smp_ready``       3.215 ns, 1.380 ns                3.142 ns, 1.325 ns
+symbol outputs      3.756 ns, 0.482 ns                3.635 ns, 0.388 ns
+APB outputs         8.634 ns, 0.432 ns                8.609 ns, 0.439 ns
+==================  ================================  ================================
+
+Part of the difference is known. ``write_timing_model`` leaves out clock-gating checks, and the block's
+tightest input path is one, from ``smp_first`` to the enable of a sample-writer slot gate. The rest was not
+traced. The chip must therefore hold the neighbours to the budgets, and must not spend the models' extra
+slack at the inputs.
+
+What was not checked
+--------------------
+
+The abstract has no antenna values, so the chip's nets into the block's pins need antenna protection of their
+own. The GDS holds filler cells but no metal fill, and the block's DRC leaves density unchecked, as it leaves
+the SRAMs' insides to the kit. No typical-corner model is delivered, and the SPEF files scale one nominal
+extraction rather than extract at RC corners. The views were read by OpenROAD only, and the skew script does
+not measure ``pclk``, so its insertion delay rests on the models alone.

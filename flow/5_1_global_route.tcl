@@ -21,9 +21,11 @@ set enable_port [get_ports scan_en]
 unset_case_analysis $enable_port
 repair_timing -hold -hold_margin 0.05 -max_utilization 65
 set_case_analysis 0 $enable_port
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+
+# The hold buffers are routed by a second full global route. An incremental one stopped on congestion
+# (GRT-0116) after 117 buffers, with no overflow left to show, where the full route has its extra iterations.
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/congestion_hold.rpt -verbose
 estimate_parasitics -global_routing
 report_slack "after hold repair"
 

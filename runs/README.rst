@@ -21,6 +21,9 @@ r1      signoff     -0.682    -11.04    -0.138    0         0      3.827 (die)  
 r2p     placed      +0.030    0         -0.719    not run   --     1.870         r2_frozen_rtl.rst
 r2      signoff     +0.036    0         +0.102    0         DRCN   3.840 (die)   r2_frozen_rtl.rst
 b3      bench       --        --        --        --        --     --            b3_survivors.rst
+r3a     routed      -0.516    -7.006    -0.283    0         0      --            r3_six_lanes.rst
+r3p     placed      +0.216    0         -0.712    not run   --     1.826         r3_six_lanes.rst
+r3      signoff     +0.013    0         +0.169    0         --     3.770 (die)   r3_six_lanes.rst
 ======  ==========  ========  ========  ========  ========  =====  ============  ==========================
 
 The placements p1 to p3 ran the same flow (make reports) on 8 threads in about 9 minutes, with a core of
@@ -28,3 +31,7 @@ The placements p1 to p3 ran the same flow (make reports) on 8 threads in about 9
 (a core of 3,607.68 by 1,035.72 um), and its signoff row gives sign-off's figures on extracted wires with
 propagated clocks. Its placement (r2p) needed no setup repair. From r2 on, runs/signoff.csv holds the
 figures of the last whole sign-off run, and the check ``record`` holds later runs to them.
+
+Run r3 is the 6-lane RTL in its own frozen outline (a core of 3,580.32 by 1,024.38 um), timed with the kit's
+Liberty (0.1.4); r3a was a trial of an earlier 6-lane RTL whose row gives its first extraction, and r3p is
+r3's placement.

@@ -2,57 +2,62 @@
 
 Orangite-MUD is the multiuser spread-spectrum detector of the underwater acoustic gateway modem. It takes a
 frame of 8,192 complex samples from the receive front end, searches up to 16 users' Gold codes over 256
-delays with eight correlator lanes, keeps four paths per user, and detects the users strongest first,
+delays with six correlator lanes, keeps four paths per user, and detects the users strongest first,
 subtracting each one's regenerated signal before the next (successive interference cancellation). It is
 one flat block in IHP SG13G2 with eight SRAM macros, clocked at 115 MHz, with an APB3 register interface on
 its own 50 MHz clock.
 
-![Routed block, 3,628 x 1,058 um](doc/images/routed.png)
+![Routed block, 3,600 x 1,047 um](doc/images/routed.png)
 
-The picture is the routed block of run `r2` (make picture), with Metal2 to Metal5 and without the power grid.
+The picture is the routed block of run `r3` (make picture), with Metal2 to Metal5 and without the power grid.
 The residual banks lie in the east, the even bank on the south edge and the odd bank on the north edge, with
 the lanes in the channel between them. The west flank holds the control, the combiner, the regenerator, the
 code memory (south) and the channel estimates (north). doc/images/placed.png shows the same run's placement.
 
-**Status: signed off.** `signoff run signoff/orangite_mud.toml` ends in SIGNOFF PASS on run `r2` (29 checks
-passed; frozen, rebuilt, levels, faults and record have nothing to judge), and signoff/pending is empty. The
-RTL is frozen, and so is the outline: a die of 3,627.84 by 1,058.40 um around a core of 3,607.68 by 1,035.72
-um (doc/spec.rst, Floorplan). Run `r2` built the block from that RTL to a routed, repaired and filled GDS, and
-runs/r2_frozen_rtl.rst records it.
+**Status: not yet signed off at this commit.** The whole sign-off run on `r3` had passed its timing,
+electrical, bench, equivalence and grid checks, and its DRC, LVS, drop and power checks were still running. The RTL is frozen at 6 lanes, and so is the outline: a die of 3,600.48 by 1,047.06 um
+(3.77 mm2) around a core of 3,580.32 by 1,024.38 um (doc/spec.rst, Floorplan). Run `r3` built the block from
+that RTL in an empty build folder to a routed, repaired and filled GDS, and runs/r3_six_lanes.rst records
+it. Every cell is timed with the kit's standard-cell Liberty (revision 0.1.4), in the flow, in sign-off and
+in the hand-off models. The own clock-skew check fails at the slow corner (0.706 ns against 0.6 ns), and
+signoff/pending lists it.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C | setup met: WNS +0.036 ns at slow, +2.439 ns at typical, +3.356 ns at fast in `func`; +12.18 ns at slow in `shift`; TNS 0 | `r2` sign-off |
-| hold, slow and fast | met | met: WNS +0.102 ns at slow, +0.077 ns at typical, +0.050 ns at fast, alike in both modes; TNS 0 | `r2` sign-off |
-| window path group | met with no exception | +1.138 ns after routing, selects included | `r2`, scripts/window_slack.tcl |
-| clock skew | 0.6 ns over every clk sink | 0.492 ns at slow, 0.275 ns at typical, 0.195 ns at fast, alike in both modes; insertion delay 2.77 to 3.26 ns at slow, 1.79 to 2.07 ns at typical, 1.24 to 1.44 ns at fast | `r2`, scripts/clock_skew.tcl |
-| electrical | Liberty and SDC slew, capacitance, fan-out 8 | no violation at any corner; every switching port buffered | `r2` sign-off |
-| clock-pin slew | 150 ps at typical | within, at every clock pin | `r2` sign-off |
-| static IR drop | 3% per rail | VDD 0.11% (1.31 mV), VSS 0.06% (0.68 mV), fed at the 240 crossings of each net | `r2` sign-off |
-| power | with the workload's activity | 77.6 mW at typical (62.5 mW internal, 15.1 mW switching, 0.02 mW leakage) | `r2` sign-off |
-| routing | Metal1 to Metal5, clean | no overflow (21.5% used), no router marker, no antenna, nothing on TopMetal2 | `r2` |
-| DRC and LVS | clean, no waiver | DRC clean on every part of the kit's deck (density not checked by it, SRAMs as black boxes); LVS clean | `r2` sign-off |
-| scan | 9 chains, none mixing clocks | 8 clk chains of 895 or 896 flops, 1 pclk chain of 87; shift check passes | `r2`, scripts/check_scan.py |
-| equivalence | final netlist equal to synthesis and RTL | passes (equiv, rtl) | `r2` sign-off |
-| search time, 8 lanes | at most 2,080 cycles | 2,076 cycles (`FIGURE search_cycles`) | bench `workload` |
-| frame time, 4 users | about 46,000 cycles | 43,967 cycles (`FIGURE frame_cycles`) | bench `workload` |
-| soft symbols | bit-exact with the model on a two-frame run with 4 users | all 12 bench runs pass, on RTL and on both netlists | `r2` sign-off |
-| coverage | 90% of lines and branches | 100% of lines and branches | signoff `coverage` |
-| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 18 of 20; the 5 survivors change nothing at the ports (runs/b2_survivors.rst) | signoff `mutants` |
-| placed cells | about 31,000 (locked ceiling 62,000) | 43,866 after synthesis, 47,876 placed, 53,548 routed (119 antenna diodes, fill cells not counted) | `r2` |
-| utilization | 46% at the start | 46.0% at the floorplan, 53.7% routed with the tree, repairs and diodes | `r2` |
+| core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, kit Liberty 0.1.4 | setup met: WNS +0.013 ns at slow, +2.379 ns at typical, +3.357 ns at fast in `func`; +12.07 ns at slow in `shift`; TNS 0 | `r3` sign-off |
+| hold, slow and fast | met | met: WNS +0.169 ns at slow, +0.098 ns at typical, +0.048 ns at fast, alike in both modes; TNS 0 | `r3` sign-off |
+| window path group | met with no exception | +0.013 ns after routing, the block's worst path (u_window.gen_order[0].even_lower_q to lane 4) | `r3`, scripts/window_slack.tcl |
+| clock skew | 0.6 ns over every clk sink, along the strip | **missed at slow**: 0.706 ns over all sinks (west 0.706, middle 0.644, east 0.583 ns); met at typical, 0.438 ns (0.438, 0.385, 0.365), and at fast, 0.301 ns (0.301, 0.271, 0.250); alike in both modes | `r3`, scripts/clock_skew.tcl |
+| clock insertion delay | as low as the skew allows | 2.594 to 3.300 ns at slow (mean 2.913), 1.678 to 2.116 ns at typical, 1.159 to 1.460 ns at fast | `r3`, scripts/clock_skew.tcl |
+| electrical | Liberty and SDC slew, capacitance, fan-out 8 | no violation at any corner; every switching port buffered at its pin from placement on | `r3` sign-off |
+| port budgets | the interface's input and output delays | met at placement, at global route and after routing, in both modes | `r3`, flow reports and sign-off |
+| static IR drop | 3% per rail | not yet read | `r3` sign-off |
+| power | with the workload's activity | not yet read | `r3` sign-off |
+| routing | Metal1 to Metal5, clean | no overflow (22.5% used), no router marker, no antenna (122 diodes), nothing on TopMetal2 | `r3` |
+| DRC and LVS | clean, no waiver | not yet read | `r3` sign-off |
+| scan | 9 chains, none mixing clocks | 8 clk chains of 883 or 884 flops, 1 pclk chain of 87; shift check passes | `r3`, scripts/check_scan.py |
+| equivalence | final netlist equal to synthesis and RTL | passes (equiv, rtl) | `r3` sign-off |
+| search time, 6 lanes | at most 2,806 cycles | 2,798 cycles (`FIGURE search_cycles`), in every frame | bench |
+| frame time, 4 users | about 47,000 cycles | 46,903 cycles (`FIGURE frame_cycles`) | bench `workload` |
+| soft symbols | bit-exact with the model on a two-frame run with 4 users | all 12 bench runs pass | `r3` sign-off |
+| coverage | 90% of lines and branches | 100% of lines (977) and branches (373) | signoff `coverage` |
+| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20; the 4 survivors change nothing at the ports (runs/b3_survivors.rst) | signoff `mutants` |
+| placed cells | about 31,000 (locked ceiling 62,000) | 41,122 after synthesis, 44,372 placed, 50,715 routed (122 antenna diodes, fill cells not counted) | `r3` |
+| utilization | 46% at the start | 45.9% at the floorplan, 54% routed with the tree, repairs and diodes | `r3` |
+| hand-off views | LEF, models at slow and fast, SDC, rebuilt | views/, held to a fresh build by sign-off's `rebuilt`; make check-views passes | `r3` |
 | residual read-modify-write | at most 6 cycles, odd | 5 cycles by construction, RTL assertion on the hazard | RTL |
-| control outputs after reset | never unknown | no unknown value in 262 checks | scripts/four_state.sh |
+| control outputs after reset | never unknown | no unknown value in the four-state run | scripts/four_state.sh |
 
-These weaknesses fail no check here. The flow times the cells with the platform's Liberty,
-which sign-off reads, while the kit's own revision of it is slower (0.26 ns less slack on run `r1`'s worst
-path), so the block is not closed against the kit's revision. The port buffers are added only by the repair
-stage after routing, so the stages before it time the ports without them. The clock tree is the tree builder's
-H-tree and not the eight-tap trunk of the architecture. The grid check finds each rail's vias on Metal1 and
-does not follow each stack up to TopMetal1. The setup margin at slow is thin, with 36 ps on the NCO's cosine into
-the regenerator's multiply, 37 ps on the combiner's derotation and 41 ps on lane 4's adder tree.
+These weaknesses are known. The skew target is missed at the slow corner: the tree builder's H-tree with its
+delay chains spreads the arrivals by 0.706 ns there, against 0.473 ns estimated at placement in a trial, and
+the repair rounds were not set to rebalance it. The setup margin at slow is 13 ps, on the window group, and
+only sign-off's reading of the same figure stands behind it. The clock tree is the tree builder's H-tree
+and not the eight-tap trunk of the architecture. The bench sees the pass lengths only through
+SEARCH_CYCLES, which it holds to the exact 2,798 cycles. The grid check finds each rail's vias on Metal1 and does not follow each stack up to TopMetal1. The
+DRC deck does not check density, and the SRAMs are black boxes in DRC. Placed cells are 50,715 against the
+planned 31,000, inside the locked ceiling of 62,000.
 
 ## Building and testing
 
@@ -74,19 +79,23 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected 
 Other targets: `make placed` and `make reports` for the placed block and its timing in both modes,
 `make gds` for the routed, repaired and filled block, `make views` for the hand-off views (GDS, LEF,
 netlist, SDC, and Liberty and SPEF at the slow and fast corners), `make signoff` for the whole sign-off,
-`make picture`, and `/usr/bin/python3 model/gen_cases.py` to rewrite the test cases. `make signoff` builds
+`make check-views` for the views tried as the chip uses them, `make picture`, and `/usr/bin/python3
+model/gen_cases.py` to rewrite the test cases. `make signoff` builds
 everything from the checkout, runs the `signoff` command and then the own checks for what it does not
-measure (scan shift through every chain, clock skew and insertion delay at both corners, the `window`
-group's setup slack after routing, the four-state simulation and the floorplan check), and fails at the
+measure (scan shift through every chain, clock skew and insertion delay at every corner in both modes, over
+the block and in each third of the strip, the `window` group's setup slack after routing, the views check,
+the four-state simulation and the floorplan check), and fails at the
 end if any of them failed.
 
 The flow is a script a stage, each saving a database, from synthesis through the floorplan, the power grid,
-placement, scan stitching, the clock tree, global and detailed routing, antenna repair, three rounds of
-repair on the routed block's extracted wires (flow/eco.tcl), fill and GDS. It runs on 8 threads, so runs
-repeat. The flow times the block as sign-off does, with one SPEF for each corner, extracted with the
-technology LEF's cut resistances and with capacitance scaled by 1.12 at slow and 0.88 at fast, and with the
-platform's cell timing views. The kit's own revision of those views is slower, by 0.26 ns on the worst path
-of run `r1`, and the block is not closed against it.
+placement (with a buffer at every switching port, placed at its pin), scan stitching, the clock tree (its
+upper levels on a double-spacing rule), global and detailed routing, antenna repair, three rounds of repair
+on the routed block's extracted wires (flow/eco.tcl; a round with nothing to repair passes the database
+through), fill and GDS. It runs on 8 threads (THREADS), so runs repeat. The flow times the block as sign-off
+does, with the kit's standard-cell Liberty (revision 0.1.4) and its SRAM views, one SPEF for each corner,
+extracted with the technology LEF's cut resistances and with capacitance scaled by 1.12 at slow and 0.88 at
+fast. The outline is frozen in flow/outline.tcl, which the floorplan stage derived from the frozen RTL's
+synthesis at 46% and a ratio of 3.5.
 
 ## Contents
 
@@ -102,3 +111,4 @@ of run `r1`, and the block is not closed against it.
 | signoff/ | the sign-off configuration, the locked limits and the open items |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
+| views/ | the committed hand-off views (abstract LEF, timing models at slow and fast, SDC), written by `make views` |
