@@ -174,7 +174,8 @@ there.
      - minor
      - The lanes hold the late flag in keep copies, one for each sample and one for the controls, loaded
        when the row pair is captured.
-     - electrical checks and the window group at placement of run r3 (+0.999 ns) and after routing
+     - sign-off's electrical check on run r3 (no violation); the window group at placement (+0.999 ns) and
+       after routing (+0.013 ns, on a bank-order copy's path, not a late flag's)
    * - V2
      - At 6 lanes lane 2 is never late, but its late selects were built, since the pass base has no reset.
      - minor

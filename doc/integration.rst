@@ -120,7 +120,7 @@ Metal4 supply pins.
 The chip feeds the block from TopMetal2 straps that run east to west and cross every TopMetal1 strap, with a
 via at each crossing. The block's static-drop sign-off assumes one ``VDD`` strap every 200 um from y = 110 um
 and one ``VSS`` strap every 200 um from y = 210 um (block coordinates), and takes the supply as ideal at
-those 240 crossings of each net (scripts/power_sources.py). A chip grid with a wider pitch, or fewer
+those crossings, 235 for ``VDD`` and 240 for ``VSS`` (scripts/power_sources.py, make power-sources). A chip grid with a wider pitch, or fewer
 crossings, needs the drop rechecked.
 
 The static drop is limited to 3% of the supply per rail over the chip and the block together, since their

@@ -76,7 +76,10 @@ Checks
 The final stage's extraction read the same slack as sign-off: +0.013 ns setup and +0.169 ns hold at slow,
 +0.048 ns hold at fast. The worst setup path is in the window group, from
 ``u_window.gen_order[0].even_lower_q`` to ``gen_lane[4].u_lane.window_q[53]``, which had +0.999 ns at
-placement. The own checks after the GDS (run one by one, each with ``make``) gave:
+placement. On that path a bank-order copy drives its mux selects through four small buffers (2.6 ns), and
+the bank-order mux and the rotation AND-OR that follow are a ``sg13g2_mux2_1`` and a ``sg13g2_and4_1``
+driving 0.27 and 0.28 pF across the channel (1.3 and 1.5 ns). The repair rounds stop at a 30 ps target, so
+they left these cells small; upsizing them is the next margin to take. The own checks after the GDS (run one by one, each with ``make``) gave:
 
 ::
 
@@ -91,6 +94,9 @@ placement. The own checks after the GDS (run one by one, each with ``make``) gav
 The skew is the tree builder's H-tree after routing and three repair rounds. At slow the arrivals run from
 2.594 ns (``u_picker.energy_history[21]``) to 3.300 ns (``u_scheduler.user[3]``), both in the west flank,
 and 325 sinks lie more than 0.6 ns after the earliest. The same tree read 0.473 ns at slow on placement
-estimates in a trial, so routing and repair added about 0.23 ns, which was not traced in this run. The
-skew stays open in signoff/pending.
+estimates in a trial, so routing and repair added about 0.23 ns. Grouped by unit, the spread lies inside
+the units as much as between them (u_picker 2.594 to 3.225 ns, u_combiner 2.700 to 3.287 ns, u_apb 3.019
+to 3.282 ns at slow), which points at the gated subtrees, which the tree builder balances against the
+ungated ones only coarsely. A delay buffer on the early leaves, or a tree built with the gates' subtrees
+balanced, is the next step. The skew stays open in signoff/pending.
 
