@@ -124,9 +124,9 @@ those crossings, 235 for ``VDD`` and 240 for ``VSS`` (scripts/power_sources.py, 
 crossings, needs the drop rechecked.
 
 The static drop is limited to 3% of the supply per rail over the chip and the block together, since their
-drops add. Inside the block, with the bench's workload activity at the typical corner (77.6 mW), it is
-0.11% on ``VDD`` and 0.06% on ``VSS`` (r2). The block thus takes under a twentieth of the limit, and the
-chip's grid from the pads to the crossings may drop the remaining 2.89%.
+drops add. Inside the block, with the bench's workload activity at the typical corner (79.8 mW), it is
+0.06% on ``VDD`` (0.75 mV) and 0.06% on ``VSS`` (0.73 mV). The block thus takes under a fortieth of the
+limit, and the chip's grid from the pads to the crossings may drop the remaining 2.94%.
 
 The chip's TopMetal2 straps over the block must keep the kit's rule TM2.bR (IHP SG13G2 layout rules, section
 5.25 TopMetal2): two TopMetal2 lines at least 5.0 um apart where one of them is wider than 5.0 um and they
@@ -272,6 +272,8 @@ slack at the inputs.
 What was not checked
 --------------------
 
+Sign-off's DRC of run r3 fails one rule, TV1.a, on 16 TopVia1 cuts 0.81 um long at the north core edge
+where four ``VDD`` straps end, so the GDS is not yet clean for the chip. 
 The abstract has no antenna values, so the chip's nets into the block's pins need antenna protection of their
 own. The GDS holds filler cells but no metal fill, and the block's DRC leaves density unchecked, as it leaves
 the SRAMs' insides to the kit. No typical-corner model is delivered, and the SPEF files scale one nominal

@@ -23,7 +23,7 @@ r2      signoff     +0.036    0         +0.102    0         DRCN   3.840 (die)  
 b3      bench       --        --        --        --        --     --            b3_survivors.rst
 r3a     routed      -0.516    -7.006    -0.283    0         0      --            r3_six_lanes.rst
 r3p     placed      +0.216    0         -0.712    not run   --     1.826         r3_six_lanes.rst
-r3      signoff     +0.013    0         +0.169    0         --     3.770 (die)   r3_six_lanes.rst
+r3      signoff     +0.013    0         +0.169    0         16     3.770 (die)   r3_six_lanes.rst
 ======  ==========  ========  ========  ========  ========  =====  ============  ==========================
 
 The placements p1 to p3 ran the same flow (make reports) on 8 threads in about 9 minutes, with a core of

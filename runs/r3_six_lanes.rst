@@ -100,3 +100,36 @@ to 3.282 ns at slow), which points at the gated subtrees, which the tree builder
 ungated ones only coarsely. A delay buffer on the early leaves, or a tree built with the gates' subtrees
 balanced, is the next step. The skew stays open in signoff/pending.
 
+Sign-off
+--------
+
+``signoff run signoff/orangite_mud.toml --record`` ran on r3 after ``make views`` (3 h 30 min after the
+run's start, 84 minutes of it DRC), and the own checks above ran beside it. The first sign-off run stopped
+on the drop check, whose feed points were still the 8-lane outline's (a VDD point at x = 3,603.08 um);
+``make power-sources`` wrote them for r3's grid and the run was started again. Its verdict is SIGNOFF FAIL,
+29 checks passing and one failing:
+
+::
+
+  FAIL  drc          3 of 4 items passed, 5057 s
+        fail rule/TV1.a: 16 of '5.21. TV1.a : Min. and max. TopVia1 width: 0.42 µm' at (275.42, 1035.53) ...
+  PASS  slack        39 of 39 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  lvs          12 of 12 items passed
+  PASS  ir           2 of 2 items passed
+
+The 16 cuts are 0.42 by 0.81 um, four at the north end of each ``VDD`` TopMetal1 strap at x = 49.9, 125.5,
+201.1 and 276.7 um, where the grid's topmost Metal5 strap meets the core edge of the new outline. r2's
+outline had none. The grid stage needs a fix there and the block a run from that stage, which this session
+did not make; signoff/pending lists the rule.
+
+==================  ========================================================
+figure              r3 sign-off
+==================  ========================================================
+setup WNS, func     +0.013 ns slow, +2.379 typical, +3.357 fast
+setup WNS, shift    +12.07 ns slow, +15.08 typical, +16.81 fast
+hold WNS            +0.169 ns slow, +0.098 typical, +0.048 fast, both modes
+static drop         VDD 0.06% (0.75 mV), VSS 0.06% (0.73 mV)
+power               79.8 mW at typical with the workload's activity
+cells               41,114 in sign-off's count of synthesis, 50,715 routed
+==================  ========================================================

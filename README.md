@@ -14,13 +14,15 @@ The residual banks lie in the east, the even bank on the south edge and the odd 
 the lanes in the channel between them. The west flank holds the control, the combiner, the regenerator, the
 code memory (south) and the channel estimates (north). doc/images/placed.png shows the same run's placement.
 
-**Status: not yet signed off at this commit.** The whole sign-off run on `r3` had passed its timing,
-electrical, bench, equivalence and grid checks, and its DRC, LVS, drop and power checks were still running. The RTL is frozen at 6 lanes, and so is the outline: a die of 3,600.48 by 1,047.06 um
-(3.77 mm2) around a core of 3,580.32 by 1,024.38 um (doc/spec.rst, Floorplan). Run `r3` built the block from
-that RTL in an empty build folder to a routed, repaired and filled GDS, and runs/r3_six_lanes.rst records
-it. Every cell is timed with the kit's standard-cell Liberty (revision 0.1.4), in the flow, in sign-off and
-in the hand-off models. The own clock-skew check fails at the slow corner (0.706 ns against 0.6 ns), and
-signoff/pending lists it.
+**Status: not signed off.** `signoff run signoff/orangite_mud.toml --record` on run `r3` ends in SIGNOFF FAIL:
+29 checks pass and DRC fails on one rule, TV1.a, with 16 TopVia1 cuts at the north ends of four VDD straps
+in the west flank (frozen, levels, faults and record have nothing to judge). Both open items are listed in
+signoff/pending: that DRC rule, and the own clock-skew check, which fails at the slow corner (0.706 ns
+against 0.6 ns). The RTL is frozen at 6 lanes, and so is the outline: a die of 3,600.48 by 1,047.06 um
+(3.77 mm2) around a core of 3,580.32 by 1,024.38 um (doc/spec.rst, Floorplan). Run `r3` built the block
+from that RTL in an empty build folder to a routed, repaired and filled GDS, and runs/r3_six_lanes.rst
+records it. Every cell is timed with the kit's standard-cell Liberty (revision 0.1.4), in the flow, in
+sign-off and in the hand-off models, which views/ holds for the chip (doc/integration.rst).
 
 ## Targets and results
 
@@ -33,10 +35,10 @@ signoff/pending lists it.
 | clock insertion delay | as low as the skew allows | 2.594 to 3.300 ns at slow (mean 2.913), 1.678 to 2.116 ns at typical, 1.159 to 1.460 ns at fast | `r3`, scripts/clock_skew.tcl |
 | electrical | Liberty and SDC slew, capacitance, fan-out 8 | no violation at any corner; every switching port buffered at its pin from placement on | `r3` sign-off |
 | port budgets | the interface's input and output delays | met at placement, at global route and after routing, in both modes | `r3`, flow reports and sign-off |
-| static IR drop | 3% per rail | not yet read | `r3` sign-off |
-| power | with the workload's activity | not yet read | `r3` sign-off |
+| static IR drop | 3% per rail | VDD 0.06% (0.75 mV), VSS 0.06% (0.73 mV), fed at 235 and 240 crossings | `r3` sign-off |
+| power | with the workload's activity | 79.8 mW at typical (64.3 mW internal, 15.5 mW switching, 0.02 mW leakage) | `r3` sign-off |
 | routing | Metal1 to Metal5, clean | no overflow (22.5% used), no router marker, no antenna (122 diodes), nothing on TopMetal2 | `r3` |
-| DRC and LVS | clean, no waiver | not yet read | `r3` sign-off |
+| DRC and LVS | clean, no waiver | **DRC fails** on TV1.a (16 TopVia1 cuts of 0.42 x 0.81 um at the north core edge), every other rule of the kit's deck clean (density not checked by it, SRAMs as black boxes); LVS clean, 12 of 12 | `r3` sign-off |
 | scan | 9 chains, none mixing clocks | 8 clk chains of 883 or 884 flops, 1 pclk chain of 87; shift check passes | `r3`, scripts/check_scan.py |
 | equivalence | final netlist equal to synthesis and RTL | passes (equiv, rtl) | `r3` sign-off |
 | search time, 6 lanes | at most 2,806 cycles | 2,798 cycles (`FIGURE search_cycles`), in every frame | bench |
@@ -50,7 +52,8 @@ signoff/pending lists it.
 | residual read-modify-write | at most 6 cycles, odd | 5 cycles by construction, RTL assertion on the hazard | RTL |
 | control outputs after reset | never unknown | no unknown value in the four-state run | scripts/four_state.sh |
 
-These weaknesses are known. The skew target is missed at the slow corner: the tree builder's H-tree with its
+These weaknesses are known. The grid stage draws 16 TopVia1 cuts 0.81 um long where four VDD straps meet the
+topmost Metal5 strap at the north core edge, which DRC fails (TV1.a). The skew target is missed at the slow corner: the tree builder's H-tree with its
 delay chains spreads the arrivals by 0.706 ns there, against 0.473 ns estimated at placement in a trial, and
 the repair rounds were not set to rebalance it. The setup margin at slow is 13 ps, on the window group, and
 only sign-off's reading of the same figure stands behind it. The clock tree is the tree builder's H-tree
