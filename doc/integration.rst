@@ -273,7 +273,7 @@ What was not checked
 --------------------
 
 Sign-off's DRC of run r3 fails one rule, TV1.a, on 16 TopVia1 cuts 0.81 um long at the north core edge
-where four ``VDD`` straps end, so the GDS is not yet clean for the chip. 
+where four ``VDD`` straps end, so the GDS is not yet clean for the chip.
 The abstract has no antenna values, so the chip's nets into the block's pins need antenna protection of their
 own. The GDS holds filler cells but no metal fill, and the block's DRC leaves density unchecked, as it leaves
 the SRAMs' insides to the kit. No typical-corner model is delivered, and the SPEF files scale one nominal

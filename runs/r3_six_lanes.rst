@@ -103,8 +103,8 @@ balanced, is the next step. The skew stays open in signoff/pending.
 Sign-off
 --------
 
-``signoff run signoff/orangite_mud.toml --record`` ran on r3 after ``make views`` (3 h 30 min after the
-run's start, 84 minutes of it DRC), and the own checks above ran beside it. The first sign-off run stopped
+``signoff run signoff/orangite_mud.toml --record`` ran on r3 after ``make views`` (the whole run
+took 90 minutes, 84 of them DRC), and the own checks above ran beside it. The first sign-off run stopped
 on the drop check, whose feed points were still the 8-lane outline's (a VDD point at x = 3,603.08 um);
 ``make power-sources`` wrote them for r3's grid and the run was started again. Its verdict is SIGNOFF FAIL,
 29 checks passing and one failing:
