@@ -136,6 +136,68 @@ proc check_rails {gap reach} {
 }
 check_rails 77.0 80.0
 
+# TopVia1 arrays of one net that overlap with their cut rows apart merge into one cut that is too long (TV1.a).
+# Where the strip grid's topmost Metal5 strap lies on the core's top rail, pdngen trims the strap to 1.22 um and
+# centres its array 0.39 um below the rail stack's array at each TopMetal1 strap. The trimmed strap still meets
+# TopMetal1 through the rail stack's array, so the lower array of each such pair, from the trimmed strap, is
+# removed. The check then fails on any pair of arrays left on one TopMetal1 strap whose cut rows are apart but
+# closer than a cut and its spacing.
+proc topvia_columns {} {
+    set block [ord::get_db_block]
+    set columns [dict create]
+    foreach name {VDD VSS} {
+        foreach wire [[$block findNet $name] getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia]} continue
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$box getTechVia]
+                }
+                if {[[$via getTopLayer] getName] ne "TopMetal1"} continue
+                dict lappend columns [list $name [$box xMin] [$box xMax]]                     [list [expr {([$box yMin] + [$box yMax]) / 2}] [expr {[$box yMax] - [$box yMin]}] $box]
+            }
+        }
+    }
+    return $columns
+}
+
+proc topvia_clashes {reach} {
+    set clashes {}
+    dict for {column arrays} [topvia_columns] {
+        set arrays [lsort -integer -index 0 $arrays]
+        foreach lower [lrange $arrays 0 end-1] upper [lrange $arrays 1 end] {
+            set apart [expr {[lindex $upper 0] - [lindex $lower 0]}]
+            if {$apart > 0 && $apart < $reach} {
+                lappend clashes [list $column $lower $upper]
+            }
+        }
+    }
+    return $clashes
+}
+
+proc fix_topvia_clashes {} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    # A TopVia1 cut is 0.42 um, and cuts stand at least 0.42 um apart.
+    set reach [expr {round(0.84 * $micron)}]
+    set removed 0
+    foreach clash [topvia_clashes $reach] {
+        lassign $clash column lower upper
+        set smaller [expr {[lindex $lower 1] <= [lindex $upper 1] ? $lower : $upper}]
+        puts [format "TopVia1: %s array at (%.2f, %.2f) um removed, %.2f um from the next on its strap" \
+            [lindex $column 0] [expr {double([lindex $column 1]) / $micron}] [expr {double([lindex $smaller 0]) / $micron}] \
+            [expr {double([lindex $upper 0] - [lindex $lower 0]) / $micron}]]
+        odb::dbSBox_destroy [lindex $smaller 2]
+        incr removed
+    }
+    set left [topvia_clashes $reach]
+    if {[llength $left]} {
+        error "fix_topvia_clashes: [llength $left] pairs of TopVia1 arrays still overlap apart: [lrange $left 0 3]"
+    }
+    puts "TopVia1: $removed arrays removed, no two arrays on a strap closer than a cut and its spacing"
+}
+fix_topvia_clashes
+
 check_supplies
 check_macros
 check_constraints
