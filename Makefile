@@ -153,21 +153,21 @@ $(BUILD)/5_3_antenna_slow.spef $(BUILD)/5_3_antenna_fast.spef &: flow/extract.tc
 		$(BUILD)/5_3_antenna.odb
 	STAGE=5_3_antenna $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/5_3_extract.log
 
-$(BUILD)/5_4_eco.odb: flow/eco.tcl flow/clock_split.tcl $(SETUP) $(BUILD)/5_3_antenna_slow.spef
+$(BUILD)/5_4_eco.odb: flow/eco.tcl flow/clock_split.tcl flow/clock_balance.tcl $(SETUP) $(BUILD)/5_3_antenna_slow.spef
 	ECO_FROM=5_3_antenna ECO_TO=5_4_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_4_eco.log
 
 # A second round on fresh extraction, for what the first round's estimates of its own new nets missed
 $(BUILD)/5_4_eco_slow.spef $(BUILD)/5_4_eco_fast.spef &: flow/extract.tcl $(SETUP) $(BUILD)/5_4_eco.odb
 	STAGE=5_4_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/5_4_extract.log
 
-$(BUILD)/5_5_eco.odb: flow/eco.tcl flow/clock_split.tcl $(SETUP) $(BUILD)/5_4_eco_slow.spef
+$(BUILD)/5_5_eco.odb: flow/eco.tcl flow/clock_split.tcl flow/clock_balance.tcl $(SETUP) $(BUILD)/5_4_eco_slow.spef
 	ECO_FROM=5_4_eco ECO_TO=5_5_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_5_eco.log
 
 # A third round for the last nets over a limit
 $(BUILD)/5_5_eco_slow.spef $(BUILD)/5_5_eco_fast.spef &: flow/extract.tcl $(SETUP) $(BUILD)/5_5_eco.odb
 	STAGE=5_5_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/5_5_extract.log
 
-$(BUILD)/5_6_eco.odb: flow/eco.tcl flow/clock_split.tcl $(SETUP) $(BUILD)/5_5_eco_slow.spef
+$(BUILD)/5_6_eco.odb: flow/eco.tcl flow/clock_split.tcl flow/clock_balance.tcl $(SETUP) $(BUILD)/5_5_eco_slow.spef
 	ECO_FROM=5_5_eco ECO_TO=5_6_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_6_eco.log
 
 $(BUILD)/6_final.odb: flow/6_1_final.tcl $(SETUP) $(BUILD)/5_6_eco.odb

@@ -397,6 +397,14 @@ the SRAM clock pins and the ungated flops to one insertion delay, with delay buf
 branches, so a sink lies up to 27 buffers below the pin. Every tree buffer is a ``sg13g2_buf_16``, and no
 buffer drives more than 8 loads, so a root buffer with more is split into copies on the same input.
 
+The builder leaves each gate's sinks within about 0.07 ns of each other, but not the gates' trees against
+one another. In run r3 they arrived from 2.59 to 3.30 ns at the slow corner once routed. So the routed block's
+repair rounds balance them again on extracted wires. Where the skew at the slow corner is over 0.5 ns, every
+gate whose earliest sink comes more than 0.45 ns before the clock's latest sink gets ``sg13g2_buf_2`` buffers
+in series at its clock pin, about 0.11 ns each. Ungated flops are taken the same way at their leaf buffer. A
+tree rises no further than leaves 0.15 ns of setup slack on the paths that start in it, and hold repair runs
+after it (flow/clock_balance.tcl).
+
 Each tree net whose loads are all tree buffers, from the pin to the last buffer above the leaf clusters,
 is routed with a non-default rule of double spacing on Metal1 to Metal5 (``clock_trunk``), against
 crosstalk along the 3.6 mm strip. The leaf nets that drive flops, clock gates and SRAM clock pins keep the

@@ -3,7 +3,9 @@ set start $::env(BUILD_DIR)/$::env(ECO_FROM).odb
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/clock_split.tcl
+source flow/clock_balance.tcl
 set block [ord::get_db_block]
+set ::skew_trigger 0.5
 
 # The fan-out count is read from the report, since sta::max_fanout_violation_count crashed on this design.
 proc report_electrical {label} {
@@ -100,7 +102,11 @@ puts "Macro outputs: $macro_buffers over the capacitance limit, buffered at the 
 sta::redirect_string_begin
 report_check_types -max_fanout -violators
 set fanout_report [sta::redirect_string_end]
-if {$split == 0 && [llength $bare] == 0 && $macro_buffers == 0 && [sta::worst_slack -scene slow -max] >= 0.0 &&
+# A skew over the trigger is mended further below, after setup repair.
+set skew [clock_gate_skew]
+puts [format "Clock gates: skew %.3f ns at the slow corner" $skew]
+if {$split == 0 && $skew <= $::skew_trigger && [llength $bare] == 0 && $macro_buffers == 0 &&
+    [sta::worst_slack -scene slow -max] >= 0.0 &&
     [sta::worst_slack -scene slow -min] >= 0.0 && [sta::worst_slack -scene fast -min] >= 0.0 &&
     [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
     [regexp -all {VIOLATED} $fanout_report] == 0} {
@@ -154,6 +160,13 @@ report_electrical "after repair_design"
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 65 -skip_buffering -skip_buffer_removal
 repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 65 -skip_buffer_removal
 report_slack "after setup repair"
+
+# Clock gates' subtrees
+# A round that finds more than 0.5 ns of skew at the slow corner raises the early subtrees to within 0.45 ns of
+# the latest sink (flow/clock_balance.tcl), each no further than leaves 0.15 ns of setup slack on the paths
+# that start in it. The margins cover the new buffers' nets, which are timed here without their wires.
+balance_clock_gates $::skew_trigger 0.45 0.15 sg13g2_buf_2 $::env(ECO_TO)
+global_connect
 
 # Hold
 # scan_en is left free, so that the shift paths are held too.

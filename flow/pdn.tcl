@@ -139,8 +139,8 @@ check_rails 77.0 80.0
 # TopVia1 arrays of one net that overlap with their cut rows apart merge into one cut that is too long (TV1.a).
 # Where the strip grid's topmost Metal5 strap lies on the core's top rail, pdngen trims the strap to 1.22 um and
 # centres its array 0.39 um below the rail stack's array at each TopMetal1 strap. The trimmed strap still meets
-# TopMetal1 through the rail stack's array, so the lower array of each such pair, from the trimmed strap, is
-# removed. The check then fails on any pair of arrays left on one TopMetal1 strap whose cut rows are apart but
+# TopMetal1 through the rail stack's array, so the smaller array of each such pair is removed, or the lower one
+# where both are alike, which is the trimmed strap's. The check then fails on any pair of arrays left on one TopMetal1 strap whose cut rows are apart but
 # closer than a cut and its spacing.
 proc topvia_columns {} {
     set block [ord::get_db_block]
