@@ -142,19 +142,19 @@ proc balance_clock_gates {trigger target margin master tag} {
         if {$key ne "" && $lacks > 0} {
             set slack [clock_group_slack $pins]
             set room [expr {min($room, $slack - $margin)}]
-            if {$room < 0.13} {
+            if {$room < 0.11} {
                 puts [format "Clock gates: %s, %d sinks at %.3f to %.3f ns, left, setup slack %.3f ns from its sinks" \
                     $key $count $low $high $slack]
             }
         }
-        if {$key ne "" && $lacks > 0 && $room >= 0.13} {
+        if {$key ne "" && $lacks > 0 && $room >= 0.11} {
             set gate [$block findInst $key]
             set clock_pin [$gate findITerm CLK]
             if {$clock_pin eq "NULL"} {
                 set clock_pin [$gate findITerm A]
             }
-            # The first buffer is taken to add 0.13 ns, the most that one added in run r3's routed block.
-            set step 0.13
+            # The first buffer is taken to add 0.11 ns, about what one added in run r3's routed block.
+            set step 0.11
             set chain 0
             while {$rise < $lacks - 0.02 && $rise + $step <= $room && $chain < 8} {
                 set name clkdelay_${tag}_$added

@@ -164,8 +164,11 @@ report_slack "after setup repair"
 # Clock gates' subtrees
 # A round that finds more than 0.5 ns of skew at the slow corner raises the early subtrees to within 0.45 ns of
 # the latest sink (flow/clock_balance.tcl), each no further than leaves 0.15 ns of setup slack on the paths
-# that start in it. The margins cover the new buffers' nets, which are timed here without their wires.
+# that start in it. The margins cover the new buffers' nets, which are timed here without their wires. A
+# second pass sees the first one's buffers, since a capturing tree that has risen leaves more slack to the trees
+# that launch into it (lane 5's window registers in run r3).
 balance_clock_gates $::skew_trigger 0.45 0.15 sg13g2_buf_2 $::env(ECO_TO)
+balance_clock_gates $::skew_trigger 0.45 0.15 sg13g2_buf_2 $::env(ECO_TO)_second
 global_connect
 
 # Hold
