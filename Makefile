@@ -250,6 +250,9 @@ signoff: gds views
 	done; \
 	exit $$status
 
+# make signoff is also the release run, so the sign-off command applies the release bars, under which an open
+# item fails, and records its figures in runs/signoff.csv.
+SIGNOFF_FLAGS ?= --release --record -j 14
 .PHONY: signoff-run
 signoff-run:
-	$(SIGNOFF)
+	$(SIGNOFF) $(SIGNOFF_FLAGS)
