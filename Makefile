@@ -68,7 +68,7 @@ reports: $(BUILD)/3_place.odb constraints/shift.sdc flow/report.tcl
 	MODE=shift $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/report_shift.log
 	grep -h '^Report\|^Ports' $(BUILD)/logs/report_func.log $(BUILD)/logs/report_shift.log
 
-# The README's pictures are these, reduced to 16 grey levels (ImageMagick).
+# The README's pictures are these, reduced to 64 colours (ImageMagick).
 picture: doc/images/placed.png doc/images/routed.png
 $(BUILD)/reports/3_place.png: flow/picture.tcl $(BUILD)/3_place.odb
 	PICTURE_STAGE=3_place QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/picture.tcl 2>&1 | \
@@ -80,10 +80,10 @@ $(BUILD)/reports/6_final.png: flow/picture.tcl $(BUILD)/6_final.odb
 	test -s $@
 doc/images/placed.png: $(BUILD)/reports/3_place.png
 	mkdir -p doc/images
-	convert $< -colorspace Gray -colors 16 -define png:compression-level=9 $@
+	convert $< -colors 64 -define png:compression-level=9 $@
 doc/images/routed.png: $(BUILD)/reports/6_final.png
 	mkdir -p doc/images
-	convert $< -colorspace Gray -colors 16 -define png:compression-level=9 $@
+	convert $< -colors 64 -define png:compression-level=9 $@
 
 # Floorplan targets held against the placed database
 check-floorplan: $(BUILD)/3_3_detail_place.odb
@@ -250,9 +250,12 @@ signoff: gds views
 	done; \
 	exit $$status
 
-# make signoff is also the release run, so the sign-off command applies the release bars, under which an open
-# item fails, and records its figures in runs/signoff.csv.
-SIGNOFF_FLAGS ?= --release --record -j 14
-.PHONY: signoff-run
+# make signoff records the figures in runs/signoff.csv. The release bars, under which an open item fails,
+# compare the figures with that record, so the release run (make release-run) comes after it, on the same build.
+SIGNOFF_FLAGS ?= --record -j 14
+.PHONY: signoff-run release-run
 signoff-run:
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
+
+release-run:
+	$(SIGNOFF) --release -j 14
