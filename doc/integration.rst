@@ -6,8 +6,8 @@ strip between the receive front end to the south and the modem controller to the
 what the chip's floorplan, clock tree, power grid and timing need from the block, and how the hand-off views
 were made and tried.
 
-Figures come from run r3, the 6-lane build that the views were made from. The few marked (r2) come from run
-r2, the earlier 8-lane build, and were not repeated on r3.
+Figures come from run r4, release 1.0, which the views were made from. The few marked (r2) come from run r2,
+the earlier 8-lane build, and were not repeated since.
 
 Outline and pins
 ----------------
@@ -50,8 +50,8 @@ no further. The insertion delay from the pin to the registers and SRAM clock pin
 ========  ======  ========================  =================================================
 clock     corner  timing models             skew script (make clock-skew)
 ========  ======  ========================  =================================================
-``clk``   slow    2.212 to 2.947 ns         2.594 to 3.300 ns, mean 2.913 ns
-``clk``   fast    1.004 to 1.330 ns         1.159 to 1.460 ns, mean 1.305 ns
+``clk``   slow    2.444 to 2.946 ns         2.836 to 3.298 ns, mean 2.979 ns
+``clk``   fast    1.102 to 1.385 ns         1.262 to 1.516 ns, mean 1.333 ns
 ``pclk``  slow    0.661 to 0.765 ns         not measured
 ``pclk``  fast    0.311 to 0.352 ns         not measured
 ========  ======  ========================  =================================================
@@ -65,7 +65,7 @@ which the models cannot show.
 The port budgets below count from the mean arrival of the clock at the block's registers, not from the pin.
 The chip's tree must therefore reach the block's ``clk`` pin earlier than the registers of the front end and
 the modem controller that exchange the sample stream and the soft symbols with the block, by the block's own
-insertion delay. That lead is 2.70 ns at slow and 1.21 ns at fast, as the views check places the neighbours. For
+insertion delay. That lead is 2.82 ns at slow and 1.29 ns at fast, as the views check places the neighbours. For
 ``pclk`` the lead over the APB master's registers is 0.84 ns at slow and 0.38 ns at fast. The block's
 delay falls by about 1.5 ns from slow to fast, so the chip's extra delay to the neighbours must be made of
 buffers that scale with the corner as the block's do, not of wire alone. Whatever skew the chip's tree
@@ -124,8 +124,8 @@ those crossings, 235 for ``VDD`` and 240 for ``VSS`` (scripts/power_sources.py, 
 crossings, needs the drop rechecked.
 
 The static drop is limited to 3% of the supply per rail over the chip and the block together, since their
-drops add. Inside the block, with the bench's workload activity at the typical corner (79.8 mW), it is
-0.06% on ``VDD`` (0.75 mV) and 0.06% on ``VSS`` (0.73 mV). The block thus takes under a fortieth of the
+drops add. Inside the block, with the bench's workload activity at the typical corner (79.9 mW), it is
+0.063% on ``VDD`` (0.76 mV) and 0.061% on ``VSS`` (0.73 mV). The block thus takes under a fortieth of the
 limit, and the chip's grid from the pads to the crossings may drop the remaining 2.94%.
 
 The chip's TopMetal2 straps over the block must keep the kit's rule TM2.bR (IHP SG13G2 layout rules, section
@@ -189,7 +189,7 @@ The models and the SDC are written from the libraries that sign-off reads: the k
 revision 0.1.4, and the kit's SRAM views (characterized at -55 C for the fast corner). The SDC names
 registers inside the block as the references of its budgets, so it records the budgets and serves the
 block's own timing, and the chip times the block through the models. The views in the repository were built
-from run r3's routed database.
+from run r4's routed database.
 
 Views tried as the chip uses them
 ---------------------------------
@@ -207,7 +207,7 @@ failed once:
 
   check_views: FAIL the abstract is 3600.48 x 1047.06 um, against the notes' 3627.84 x 1058.40 um
 
-With the notes brought up to date it reads, on r3's views:
+With the notes brought up to date it reads, on r4's views:
 
 ::
 
@@ -221,24 +221,24 @@ With the notes brought up to date it reads, on r3's views:
   check_views: TopMetal2: no shape; the abstract draws on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
   check_views: slow model: setup and hold arcs at every budgeted input, a clock-to-output arc at every budgeted output
   check_views: fast model: setup and hold arcs at every budgeted input, a clock-to-output arc at every budgeted output
-  check_views: slow clk  at the pin after 0.122 ns, in the block 2.212 to 2.947 ns more, neighbours at 2.702 ns
+  check_views: slow clk  at the pin after 0.122 ns, in the block 2.444 to 2.946 ns more, neighbours at 2.817 ns
   check_views: slow pclk at the pin after 0.129 ns, in the block 0.661 to 0.765 ns more, neighbours at 0.842 ns
-  check_views: slow sample_inputs   50 ports, setup slack 0.927 ns, hold slack 0.685 ns
-  check_views: slow sample_ready     1 ports, setup slack 2.834 ns, hold slack 1.609 ns
-  check_views: slow symbol_outputs  17 ports, setup slack 3.580 ns, hold slack 0.504 ns
-  check_views: slow symbol_ready     1 ports, setup slack 3.138 ns, hold slack 0.709 ns
-  check_views: slow apb_inputs      47 ports, setup slack 7.414 ns, hold slack 0.791 ns
+  check_views: slow sample_inputs   50 ports, setup slack 0.832 ns, hold slack 0.795 ns
+  check_views: slow sample_ready     1 ports, setup slack 2.943 ns, hold slack 1.488 ns
+  check_views: slow symbol_outputs  17 ports, setup slack 3.691 ns, hold slack 0.382 ns
+  check_views: slow symbol_ready     1 ports, setup slack 3.017 ns, hold slack 0.820 ns
+  check_views: slow apb_inputs      47 ports, setup slack 7.413 ns, hold slack 0.791 ns
   check_views: slow apb_outputs     35 ports, setup slack 8.543 ns, hold slack 0.463 ns
-  check_views: slow clk insertion delay with the driver and derates: models 2.217 to 3.223 ns, skew script 2.284 to 3.300 ns
-  check_views: fast clk  at the pin after 0.044 ns, in the block 1.004 to 1.330 ns more, neighbours at 1.211 ns
+  check_views: slow clk insertion delay with the driver and derates: models 2.437 to 3.221 ns, skew script 2.503 to 3.298 ns
+  check_views: fast clk  at the pin after 0.044 ns, in the block 1.102 to 1.385 ns more, neighbours at 1.287 ns
   check_views: fast pclk at the pin after 0.050 ns, in the block 0.311 to 0.352 ns more, neighbours at 0.382 ns
-  check_views: fast sample_inputs   50 ports, setup slack 3.484 ns, hold slack 0.207 ns
-  check_views: fast sample_ready     1 ports, setup slack 4.133 ns, hold slack 0.569 ns
-  check_views: fast symbol_outputs  17 ports, setup slack 4.133 ns, hold slack 0.184 ns
-  check_views: fast symbol_ready     1 ports, setup slack 3.953 ns, hold slack 0.256 ns
+  check_views: fast sample_inputs   50 ports, setup slack 3.401 ns, hold slack 0.280 ns
+  check_views: fast sample_ready     1 ports, setup slack 4.205 ns, hold slack 0.489 ns
+  check_views: fast symbol_outputs  17 ports, setup slack 4.206 ns, hold slack 0.104 ns
+  check_views: fast symbol_ready     1 ports, setup slack 3.873 ns, hold slack 0.329 ns
   check_views: fast apb_inputs      47 ports, setup slack 8.626 ns, hold slack 0.263 ns
   check_views: fast apb_outputs     35 ports, setup slack 9.062 ns, hold slack 0.159 ns
-  check_views: fast clk insertion delay with the driver and derates: models 0.996 to 1.443 ns, skew script 1.009 to 1.460 ns
+  check_views: fast clk insertion delay with the driver and derates: models 1.089 to 1.500 ns, skew script 1.102 to 1.516 ns
   check_views: PASS
 
 With ``smp_valid`` moved to x = 900 um in a copy of the abstract, the same check fails:
@@ -272,8 +272,6 @@ slack at the inputs.
 What was not checked
 --------------------
 
-Sign-off's DRC of run r3 fails one rule, TV1.a, on 16 TopVia1 cuts 0.81 um long at the north core edge
-where four ``VDD`` straps end, so the GDS is not yet clean for the chip.
 The abstract has no antenna values, so the chip's nets into the block's pins need antenna protection of their
 own. The GDS holds filler cells but no metal fill, and the block's DRC leaves density unchecked, as it leaves
 the SRAMs' insides to the kit. No typical-corner model is delivered, and the SPEF files scale one nominal

@@ -1,15 +1,15 @@
-# Layout picture of one stage (PICTURE_STAGE), without the power grid: cells and macros, and the signal wires
-# once the block is routed
+# Layout picture of one stage (PICTURE_STAGE), without the power grid
 set stage $::env(PICTURE_STAGE)
 read_db $::env(BUILD_DIR)/$stage.odb
-set die [[ord::get_db_block] getDieArea]
-set micron [[ord::get_db_block] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set micron [$block getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]]
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Layers/*" visible false
 if {$stage eq "6_final"} {
-    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    foreach layer {Metal4 Metal5} {
         gui::set_display_controls "Layers/$layer" visible true
     }
     gui::set_display_controls "Instances/Physical/*" visible false
@@ -18,6 +18,20 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Cells under a pixel are not drawn, so the picture needs about 1,000 pixels across the strip.
-save_image -area $area -width 1000 $::env(BUILD_DIR)/reports/$stage.png
+# Units by highlight colour
+# Flat synthesis names only the registers and macros after their unit, so those carry the colour: lanes green,
+# window yellow, combiner cyan, picker magenta, regenerator red, residual banks and sample writer dark green,
+# code store, estimates and NCO dark magenta, scheduler and APB blue.
+set colours {gen_lane 0 u_window 1 u_combiner 2 u_picker 3 u_regenerator 4 u_residual 5 u_writer 5 u_codes 6
+    u_estimates 6 u_nco 6 u_scheduler 7 u_apb 7}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set unit [lindex [split $name {.[\\}] 0]
+    if {[dict exists $colours $unit]} {
+        gui::highlight_inst $name [dict get $colours $unit]
+    }
+}
+
+# Cells under a pixel are not drawn, so the picture needs about 1,400 pixels across the strip.
+save_image -area $area -width 1400 $::env(BUILD_DIR)/reports/$stage.png
 exit

@@ -9,58 +9,64 @@ its own 50 MHz clock.
 
 ![Routed block, 3,600 x 1,047 um](doc/images/routed.png)
 
-The picture is the routed block of run `r3` (make picture), with Metal2 to Metal5 and without the power grid.
-The residual banks lie in the east, the even bank on the south edge and the odd bank on the north edge, with
-the lanes in the channel between them. The west flank holds the control, the combiner, the regenerator, the
-code memory (south) and the channel estimates (north). doc/images/placed.png shows the same run's placement.
+The picture is the routed block of run `r4` (make picture), with Metal4 (yellow-green, north to south) and
+Metal5 (red, along the strip) and without the power grid. The registers and macros are coloured by unit:
+lanes green, window network yellow, combiner cyan, path picker magenta, regenerator red, residual banks and
+sample writer dark green, code store, channel estimates and NCO dark purple, scheduler and APB blue. The
+residual banks' SRAMs lie along the south (even) and north (odd) edges of the east two thirds, with the lanes
+in the channel between them and the window registers along the banks. The west flank holds the control, the
+combiner, the regenerator, the code memory (south) and the channel estimates (north).
+doc/images/placed.png shows the same run's placement in the same colours.
 
-**Status: not signed off.** `signoff run signoff/orangite_mud.toml --record` on run `r3` ends in SIGNOFF FAIL:
-29 checks pass and DRC fails on one rule, TV1.a, with 16 TopVia1 cuts at the north ends of four VDD straps
-in the west flank (frozen, levels, faults and record have nothing to judge). Both open items are listed in
-signoff/pending: that DRC rule, and the own clock-skew check, which fails at the slow corner (0.706 ns
-against 0.6 ns). The RTL is frozen at 6 lanes, and so is the outline: a die of 3,600.48 by 1,047.06 um
-(3.77 mm2) around a core of 3,580.32 by 1,024.38 um (doc/spec.rst, Floorplan). Run `r3` built the block
-from that RTL in an empty build folder to a routed, repaired and filled GDS, and runs/r3_six_lanes.rst
-records it. Every cell is timed with the kit's standard-cell Liberty (revision 0.1.4), in the flow, in
-sign-off and in the hand-off models, which views/ holds for the chip (doc/integration.rst).
+**Release 1.0, signed off.** Run `r4` was built by `make signoff` from an empty build folder, from commit
+2472116. `signoff run signoff/orangite_mud.toml --record` on it gives SIGNOFF PASS (30 checks pass, and
+lock, frozen, levels and faults have nothing to judge), and every own check passes (scan shift, clock skew
+and insertion delay in each third of the strip at every corner in both modes, the window group's slack, the
+views check, the four-state run and the floorplan check). `signoff run signoff/orangite_mud.toml --release`
+on the same build also gives SIGNOFF PASS. signoff/pending is empty. The RTL is frozen at 6 lanes, and so
+is the outline: a die of 3,600.48 by 1,047.06 um (3.77 mm2) around a core of 3,580.32 by 1,024.38 um
+(doc/spec.rst, Floorplan). runs/r4_release.rst records the run. Every cell is timed with the kit's
+standard-cell Liberty (revision 0.1.4), in the flow, in sign-off and in the hand-off models, which views/
+holds for the chip (doc/integration.rst).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, kit Liberty 0.1.4 | setup met: WNS +0.013 ns at slow, +2.379 ns at typical, +3.357 ns at fast in `func`; +12.07 ns at slow in `shift`; TNS 0 | `r3` sign-off |
-| hold, slow and fast | met | met: WNS +0.169 ns at slow, +0.098 ns at typical, +0.048 ns at fast, alike in both modes; TNS 0 | `r3` sign-off |
-| window path group | met with no exception | +0.013 ns after routing, the block's worst path (u_window.gen_order[0].even_lower_q to lane 4) | `r3`, scripts/window_slack.tcl |
-| clock skew | 0.6 ns over every clk sink, along the strip | **missed at slow**: 0.706 ns over all sinks (west 0.706, middle 0.644, east 0.583 ns); met at typical, 0.438 ns (0.438, 0.385, 0.365), and at fast, 0.301 ns (0.301, 0.271, 0.250); alike in both modes | `r3`, scripts/clock_skew.tcl |
-| clock insertion delay | as low as the skew allows | 2.594 to 3.300 ns at slow (mean 2.913), 1.678 to 2.116 ns at typical, 1.159 to 1.460 ns at fast | `r3`, scripts/clock_skew.tcl |
-| electrical | Liberty and SDC slew, capacitance, fan-out 8 | no violation at any corner; every switching port buffered at its pin from placement on | `r3` sign-off |
-| port budgets | the interface's input and output delays | met at placement, at global route and after routing, in both modes | `r3`, flow reports and sign-off |
-| static IR drop | 3% per rail | VDD 0.06% (0.75 mV), VSS 0.06% (0.73 mV), fed at 235 and 240 crossings | `r3` sign-off |
-| power | with the workload's activity | 79.8 mW at typical (64.3 mW internal, 15.5 mW switching, 0.02 mW leakage) | `r3` sign-off |
-| routing | Metal1 to Metal5, clean | no overflow (22.5% used), no router marker, no antenna (122 diodes), nothing on TopMetal2 | `r3` |
-| DRC and LVS | clean, no waiver | **DRC fails** on TV1.a (16 TopVia1 cuts of 0.42 x 0.81 um at the north core edge), every other rule of the kit's deck clean (density not checked by it, SRAMs as black boxes); LVS clean, 12 of 12 | `r3` sign-off |
-| scan | 9 chains, none mixing clocks | 8 clk chains of 883 or 884 flops, 1 pclk chain of 87; shift check passes | `r3`, scripts/check_scan.py |
-| equivalence | final netlist equal to synthesis and RTL | passes (equiv, rtl) | `r3` sign-off |
+| core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, kit Liberty 0.1.4 | setup met: WNS +0.101 ns at slow, +2.356 ns at typical, +3.325 ns at fast in `func`; +11.99 ns at slow in `shift`; TNS 0 | `r4` sign-off |
+| hold, slow and fast | met | met: WNS +0.145 ns at slow, +0.091 ns at typical, +0.050 ns at fast, alike in both modes; TNS 0 | `r4` sign-off |
+| window path group | met with no exception | +0.117 ns after routing (u_window.gen_order[0].even_lower_q to lane 4); the block's worst setup path, +0.101 ns, is a clock-gating check | `r4`, scripts/window_slack.tcl |
+| clock skew | 0.6 ns over every clk sink, along the strip | met at every corner: 0.462 ns at slow over all sinks (west 0.447, middle 0.444, east 0.447 ns), 0.321 ns at typical (0.276, 0.318, 0.321), 0.254 ns at fast (0.188, 0.246, 0.254); alike in both modes | `r4`, scripts/clock_skew.tcl |
+| clock insertion delay | as low as the skew allows | 2.836 to 3.298 ns at slow (mean 2.979), 1.831 to 2.153 ns at typical, 1.262 to 1.516 ns at fast | `r4`, scripts/clock_skew.tcl |
+| electrical | Liberty and SDC slew, capacitance, fan-out 8 | no violation at any corner; every switching port buffered at its pin from placement on | `r4` sign-off |
+| port budgets | the interface's input and output delays | met at placement, after the tree and at global route in the flow, and after routing in sign-off, in both modes | `r4`, flow reports and sign-off |
+| static IR drop | 3% per rail | VDD 0.063% (0.756 mV), VSS 0.061% (0.728 mV), fed at 235 and 240 crossings | `r4` sign-off |
+| power | with the workload's activity | 79.9 mW at typical (64.4 mW internal, 15.5 mW switching, 0.02 mW leakage) | `r4` sign-off |
+| routing | Metal1 to Metal5, clean | no overflow, no router marker, no antenna, nothing on TopMetal2 | `r4` |
+| DRC and LVS | clean, no waiver | DRC clean on the kit's deck with its extra rules (density not checked by it, SRAMs as black boxes); LVS clean, 12 of 12 | `r4` sign-off |
+| scan | 9 chains, none mixing clocks | 8 clk chains of 883 or 884 flops, 1 pclk chain of 87; shift check passes | `r4`, scripts/check_scan.py |
+| equivalence | final netlist equal to synthesis and RTL | passes (equiv, rtl) | `r4` sign-off |
 | search time, 6 lanes | at most 2,806 cycles | 2,798 cycles (`FIGURE search_cycles`), in every frame | bench |
 | frame time, 4 users | about 47,000 cycles | 46,903 cycles (`FIGURE frame_cycles`) | bench `workload` |
-| soft symbols | bit-exact with the model on a two-frame run with 4 users | all 12 bench runs pass | `r3` sign-off |
+| soft symbols | bit-exact with the model on a two-frame run with 4 users | all 12 bench runs pass | `r4` sign-off |
 | coverage | 90% of lines and branches | 100% of lines (977) and branches (373) | signoff `coverage` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20; the 4 survivors change nothing at the ports (runs/b3_survivors.rst) | signoff `mutants` |
-| placed cells | about 31,000 (locked ceiling 62,000) | 41,122 after synthesis, 44,372 placed, 50,715 routed (122 antenna diodes, fill cells not counted) | `r3` |
-| utilization | 46% at the start | 45.9% at the floorplan, 54% routed with the tree, repairs and diodes | `r3` |
-| hand-off views | LEF, models at slow and fast, SDC, rebuilt | views/, held to a fresh build by sign-off's `rebuilt`; make check-views passes | `r3` |
+| placed cells | about 31,000 (locked ceiling 62,000) | 41,122 after synthesis, 44,372 placed, 50,681 routed (122 antenna diodes, 42 clock-gate balance buffers, fill cells not counted) | `r4` |
+| utilization | 46% at the start | 45.9% at the floorplan, 54% routed with the tree, repairs and diodes | `r4` |
+| hand-off views | LEF, models at slow and fast, SDC, rebuilt | views/, held to a fresh build by sign-off's `rebuilt`; make check-views passes | `r4` |
 | residual read-modify-write | at most 6 cycles, odd | 5 cycles by construction, RTL assertion on the hazard | RTL |
 | control outputs after reset | never unknown | no unknown value in the four-state run | scripts/four_state.sh |
 
-These weaknesses are known. The grid stage draws 16 TopVia1 cuts 0.81 um long where four VDD straps meet the
-topmost Metal5 strap at the north core edge, which DRC fails (TV1.a). The skew target is missed at the slow corner: the tree builder's H-tree with its
-delay chains spreads the arrivals by 0.706 ns there, against 0.473 ns estimated at placement in a trial, and
-the repair rounds were not set to rebalance it. The setup margin at slow is 13 ps, on the window group, and
-only sign-off's reading of the same figure stands behind it. The clock tree is the tree builder's H-tree
-and not the eight-tap trunk of the architecture. The bench sees the pass lengths only through
-SEARCH_CYCLES, which it holds to the exact 2,798 cycles. The grid check finds each rail's vias on Metal1 and does not follow each stack up to TopMetal1. The
-DRC deck does not check density, and the SRAMs are black boxes in DRC. Placed cells are 50,715 against the
-planned 31,000, inside the locked ceiling of 62,000.
+These weaknesses are known. The setup margin at slow is 0.101 ns, on a lane's window-gate enable from the
+scheduler's step register. The skew is met by buffers ahead of the early clock gates, added on the routed
+block, rather than by the tree builder. The clock tree is the tree builder's H-tree and not the eight-tap
+trunk of the architecture. The bench sees the pass lengths only through SEARCH_CYCLES, which it holds to the
+exact 2,798 cycles. The grid check finds each rail's vias on Metal1 and does not follow each stack up to
+TopMetal1. The DRC deck does not check density, and the SRAMs are black boxes in DRC and LVS. The feed
+points for the drop check are written by `make power-sources` and not by the flow, so a grid change needs
+that target run by hand. Placed cells are 50,681 against the planned 31,000, inside the locked ceiling of
+62,000. The release run ran beside the recording run and compared its figures with run r3's record, the one
+committed when it started.
 
 ## Building and testing
 
@@ -83,18 +89,20 @@ Other targets: `make placed` and `make reports` for the placed block and its tim
 `make gds` for the routed, repaired and filled block, `make views` for the hand-off views (GDS, LEF,
 netlist, SDC, and Liberty and SPEF at the slow and fast corners), `make signoff` for the whole sign-off,
 `make check-views` for the views tried as the chip uses them, `make picture`, and `/usr/bin/python3
-model/gen_cases.py` to rewrite the test cases. `make signoff` builds
-everything from the checkout, runs the `signoff` command and then the own checks for what it does not
-measure (scan shift through every chain, clock skew and insertion delay at every corner in both modes, over
-the block and in each third of the strip, the `window` group's setup slack after routing, the views check,
-the four-state simulation and the floorplan check), and fails at the
-end if any of them failed.
+model/gen_cases.py` to rewrite the test cases. `make signoff` builds everything from the checkout, runs
+the `signoff` command with `--record` (which writes runs/signoff.csv, to be committed) and then the own
+checks for what it does not measure (scan shift through every chain, clock skew and insertion delay at every
+corner in both modes, over the block and in each third of the strip, the `window` group's setup slack after
+routing, the views check, the four-state simulation and the floorplan check), and fails at the end if any of
+them failed. `make release-run` then applies the release bars to the same build, which compare the figures
+with that record.
 
 The flow is a script a stage, each saving a database, from synthesis through the floorplan, the power grid,
 placement (with a buffer at every switching port, placed at its pin), scan stitching, the clock tree (its
 upper levels on a double-spacing rule), global and detailed routing, antenna repair, three rounds of repair
 on the routed block's extracted wires (flow/eco.tcl; a round with nothing to repair passes the database
-through), fill and GDS. It runs on 8 threads (THREADS), so runs repeat. The flow times the block as sign-off
+through), fill and GDS. The first repair round also balances the clock gates' trees against each other
+(flow/clock_balance.tcl). The flow runs on 8 threads (THREADS), so runs repeat. The flow times the block as sign-off
 does, with the kit's standard-cell Liberty (revision 0.1.4) and its SRAM views, one SPEF for each corner,
 extracted with the technology LEF's cut resistances and with capacitance scaled by 1.12 at slow and 0.88 at
 fast. The outline is frozen in flow/outline.tcl, which the floorplan stage derived from the frozen RTL's
