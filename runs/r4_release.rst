@@ -142,7 +142,17 @@ cells               41,114 in sign-off's count of synthesis, 50,681 routed    41
 DRC                 clean                                                     16 (TV1.a)
 ==================  ========================================================  =====================
 
-A release run (``signoff run signoff/orangite_mud.toml --release -j 8``) was started beside the recording
-run, on the same build, and ended first, in 29 minutes, with SIGNOFF PASS. Its DRC leaves out the kit's
-extra rules for a release of over 10,000 cells (590 rules). Since r4's record was not yet written, its
-record check compared the figures with r3's (setup 0.101 ns against 0.013 ns recorded, within 0.174 ns).
+A first release run (``signoff run signoff/orangite_mud.toml --release -j 8``) was started beside the
+recording run, on the same build, and ended first, in 29 minutes, with SIGNOFF PASS. Since r4's record was
+not yet written, its record check compared the figures with r3's. The release run was therefore made again
+once the record was written, on the same build and with the same command (33 minutes, beside the own
+checks). It gives SIGNOFF PASS with the release bars, and its record check holds the figures to r4's own:
+
+::
+
+  PASS  drc          3 of 3 items passed, 1663 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS orangite_mud: 30 passed; not applicable: lock, frozen, levels, faults
+
+A release's DRC leaves out the kit's extra rules for a block of over 10,000 cells (590 rules run), which the
+recording run's DRC ran and passed.

@@ -18,12 +18,15 @@ in the channel between them and the window registers along the banks. The west f
 combiner, the regenerator, the code memory (south) and the channel estimates (north).
 doc/images/placed.png shows the same run's placement in the same colours.
 
-**Release 1.0, signed off.** Run `r4` was built by `make signoff` from an empty build folder, from commit
-2472116. `signoff run signoff/orangite_mud.toml --record` on it gives SIGNOFF PASS (30 checks pass, and
-lock, frozen, levels and faults have nothing to judge), and every own check passes (scan shift, clock skew
+**Release 1.0, signed off.** Run `r4` was built by make on 8 threads in an empty build folder. It began from
+the tree of commit b9a98d6, and the flow changes of the next commits were put into its tree before the stages
+that read them ran, so every stage ran the scripts of commit 2472116 (flow/pdn.tcl but for one comment).
+`signoff run signoff/orangite_mud.toml --record` on it gives SIGNOFF PASS (29 checks pass, and
+lock, frozen, levels, faults and record have nothing to judge), and every own check passes (scan shift, clock skew
 and insertion delay in each third of the strip at every corner in both modes, the window group's slack, the
 views check, the four-state run and the floorplan check). `signoff run signoff/orangite_mud.toml --release`
-on the same build also gives SIGNOFF PASS. signoff/pending is empty. The RTL is frozen at 6 lanes, and so
+(make release-run) on the same build, after the record was written, also gives SIGNOFF PASS (30 checks
+pass, the record's among them). signoff/pending is empty. The RTL is frozen at 6 lanes, and so
 is the outline: a die of 3,600.48 by 1,047.06 um (3.77 mm2) around a core of 3,580.32 by 1,024.38 um
 (doc/spec.rst, Floorplan). runs/r4_release.rst records the run. Every cell is timed with the kit's
 standard-cell Liberty (revision 0.1.4), in the flow, in sign-off and in the hand-off models, which views/
@@ -65,8 +68,9 @@ exact 2,798 cycles. The grid check finds each rail's vias on Metal1 and does not
 TopMetal1. The DRC deck does not check density, and the SRAMs are black boxes in DRC and LVS. The feed
 points for the drop check are written by `make power-sources` and not by the flow, so a grid change needs
 that target run by hand. Placed cells are 50,681 against the planned 31,000, inside the locked ceiling of
-62,000. The release run ran beside the recording run and compared its figures with run r3's record, the one
-committed when it started.
+62,000. No single, uninterrupted `make signoff` from a clean checkout of the release commit has been run:
+r4's tree took the later flow scripts during the run, as said above, and make was stopped once and its dates
+set back (runs/r4_release.rst).
 
 ## Building and testing
 
