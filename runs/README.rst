@@ -19,7 +19,7 @@ b2      bench       --        --        --        --        --     --           
 r0      routed      -0.682    -11.04    -0.138    0         0      3.827 (die)   r0_first_routed.rst
 r1      signoff     -0.682    -11.04    -0.138    0         0      3.827 (die)   r1_first_full.rst
 r2p     placed      +0.030    0         -0.719    not run   --     1.870         r2_frozen_rtl.rst
-r2      signoff     +0.036    0         +0.102    0         DRCN   3.840 (die)   r2_frozen_rtl.rst
+r2      signoff     +0.036    0         +0.102    0         0      3.840 (die)   r2_frozen_rtl.rst
 b3      bench       --        --        --        --        --     --            b3_survivors.rst
 r3a     routed      -0.516    -7.006    -0.283    0         0      --            r3_six_lanes.rst
 r3p     placed      +0.216    0         -0.712    not run   --     1.826         r3_six_lanes.rst
