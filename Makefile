@@ -122,7 +122,7 @@ test: model-test four-state bench-test
 ci: test early check-floorplan
 
 # Back end from the placed block: scan chains, clock trees, routing, fill and GDS
-.PHONY: scan_stitch cts global_route route eco final gds routed check-scan clock-skew check-window backend
+.PHONY: scan_stitch cts global_route route eco final gds routed check-scan clock-skew check-window check-ports backend
 
 scan_stitch: $(BUILD)/4_1_scan_stitch.odb
 cts: $(BUILD)/4_cts.odb
@@ -198,7 +198,17 @@ clock-skew: $(CLOCK_DATABASE)
 check-window: $(BUILD)/6_final.odb scripts/window_slack.tcl
 	DATABASE=$< SPEF=$(BUILD)/6_final_slow.spef $(OPENROAD) scripts/window_slack.tcl 2>&1 | tee $(BUILD)/logs/window_slack.log
 
-backend: gds check-scan clock-skew check-window
+# Setup and hold slack of the routed block at its budgeted ports, at slow and at fast, each corner in a session of
+# its own, for comparison with the models (make check-views)
+check-ports: $(BUILD)/6_final.odb scripts/port_slack.tcl
+	status=0; \
+	for corner in slow fast; do \
+		CORNER=$$corner DATABASE=$< SPEF=$(BUILD)/6_final_$$corner.spef $(OPENROAD) scripts/port_slack.tcl 2>&1 | \
+			tee $(BUILD)/logs/port_slack_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+backend: gds check-scan clock-skew check-window check-ports
 
 # Hand-off views from the routed block: GDS, LEF, netlist, SDC, and Liberty and SPEF at each corner. Each timing
 # model is written in a session with only its corner loaded. The LEF, the models and the SDC are also copied to
@@ -245,7 +255,7 @@ check-views: $(COMMITTED) doc/integration.rst scripts/check_views.tcl
 .PHONY: signoff
 signoff: gds views
 	status=0; \
-	for check in signoff-run check-scan clock-skew check-window check-views four-state check-floorplan; do \
+	for check in signoff-run check-scan clock-skew check-window check-ports check-views four-state check-floorplan; do \
 		$(MAKE) --no-print-directory $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status

@@ -6,8 +6,8 @@ strip between the receive front end to the south and the modem controller to the
 what the chip's floorplan, clock tree, power grid and timing need from the block, and how the hand-off views
 were made and tried.
 
-Figures come from run r4, release 1.0, which the views were made from. The few marked (r2) come from run r2,
-the earlier 8-lane build, and were not repeated since.
+Figures come from run r4, release 1.0, which the views were made from. The one marked (r2) comes from run r2,
+the earlier 8-lane build, and was not repeated since.
 
 Outline and pins
 ----------------
@@ -249,25 +249,35 @@ With ``smp_valid`` moved to x = 900 um in a copy of the abstract, the same check
   check_views: FAIL the south edge's pin order departs from the table at position 1: smp_first where the table has smp_valid
   check_views: FAIL, 2 mismatches
 
-The models do not time the inputs as closely as the block's own timing does. At slow, the block's paths
-timed in OpenROAD with sign-off's libraries and constraints leave less slack at the inputs than the models
-show, and slightly more at the outputs (r2, not repeated on r3):
+The models carry no on-chip variation, and ``write_timing_model`` leaves out clock-gating checks. The block
+timed on its own, with the kit's Liberty, the flow's SPEF at each corner and constraints/func.sdc with its 5%
+derates, one corner a session (scripts/port_slack.tcl, now ``make check-ports``), leaves less slack at the
+inputs than the models do. Worst setup and hold slack of each group on run r4's build (the models' figures
+from the check above):
 
-==================  ================================  ================================
-ports               block, setup and hold slack       models, setup and hold slack
-==================  ================================  ================================
-sample inputs       0.543 ns, 0.164 ns                0.827 ns, 0.364 ns
-``sym_ready``       2.770 ns, 0.619 ns                2.995 ns, 0.844 ns
-APB inputs          7.271 ns, 0.607 ns                7.400 ns, 0.678 ns
-``smp_ready``       3.215 ns, 1.380 ns                3.142 ns, 1.325 ns
-symbol outputs      3.756 ns, 0.482 ns                3.635 ns, 0.388 ns
-APB outputs         8.634 ns, 0.432 ns                8.609 ns, 0.439 ns
-==================  ================================  ================================
+==================  ==================  ==================  ==================  ==================
+ports               block, slow         models, slow        block, fast         models, fast
+==================  ==================  ==================  ==================  ==================
+sample inputs       0.583, 0.508 ns     0.832, 0.795 ns     3.325, 0.129 ns     3.401, 0.280 ns
+``sym_ready``       2.852, 0.532 ns     3.017, 0.820 ns     3.815, 0.175 ns     3.873, 0.329 ns
+APB inputs          7.282, 0.708 ns     7.413, 0.791 ns     8.576, 0.226 ns     8.626, 0.263 ns
+``smp_ready``       2.947, 1.592 ns     2.943, 1.488 ns     4.207, 0.556 ns     4.205, 0.489 ns
+symbol outputs      3.755, 0.528 ns     3.691, 0.382 ns     4.229, 0.183 ns     4.206, 0.104 ns
+APB outputs         8.564, 0.455 ns     8.543, 0.463 ns     9.078, 0.153 ns     9.062, 0.159 ns
+==================  ==================  ==================  ==================  ==================
 
-Part of the difference is known. ``write_timing_model`` leaves out clock-gating checks, and the block's
-tightest input path is one, from ``smp_first`` to the enable of a sample-writer slot gate. The rest was not
-traced. The chip must therefore hold the neighbours to the budgets, and must not spend the models' extra
-slack at the inputs.
+With the derates taken out of a copy of constraints/func.sdc, the same script gives the block a hold slack at
+the inputs within 0.04 ns of the models' at both corners (at slow 0.828, 0.857 and 0.832 ns for the sample
+inputs, ``sym_ready`` and the APB inputs; at fast 0.271, 0.321 and 0.278 ns), so the models' arcs are the
+block's delays without the derates, and the derates make the difference in hold. The block's worst setup paths from the sample inputs and from the APB inputs end at a
+clock gate's enable (``u_writer.gen_slot[2].u_slot_gate`` at slow, ``u_apb.u_hold_gate``), which the models
+leave out. At the outputs the models show less hold slack than the block, which errs on the safe side.
+
+The chip must therefore hold the neighbours to the budgets, as the block meets them with its derates, and must
+not spend the models' extra slack at the inputs: at fast that is up to 0.15 ns of hold (the sample inputs and
+``sym_ready``), and at slow up to 0.29 ns of hold and 0.25 ns of setup. The script fails where a group misses
+setup or hold; with the sample inputs' maximum delay raised from 3.5 to 4.2 ns in a copy of the constraints,
+it stops at slow with ``port_slack: FAIL, slow sample_inputs: setup slack -0.117 ns``.
 
 What was not checked
 --------------------

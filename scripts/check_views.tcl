@@ -288,16 +288,9 @@ if {[llength $drivers] == 0 || [llength $loads] == 0} {
 }
 
 # The budgets apply to the sample, symbol and APB ports.
-set groups {
-    sample_inputs {smp_valid smp_first smp_data*}
-    sample_ready {smp_ready}
-    symbol_outputs {sym_valid sym_data* sym_user* sym_index*}
-    symbol_ready {sym_ready}
-    apb_inputs {apb_addr* apb_sel apb_enable apb_write apb_wdata*}
-    apb_outputs {apb_rdata* apb_ready apb_slverr apb_irq}
-}
+source scripts/port_groups.tcl
 set members {}
-dict for {group patterns} $groups {
+dict for {group patterns} $port_groups {
     set names {}
     foreach name [dict keys $found] {
         foreach pattern $patterns {

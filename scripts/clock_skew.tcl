@@ -3,24 +3,11 @@ set database $::env(DATABASE)
 set corner $::env(CORNER)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.6}]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # One corner a session, so that every arrival is that corner's own
-set liberty [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_liberty [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-source flow/extraction.tcl
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
-}
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$liberty.lib
-foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_liberty.lib
-}
+source scripts/read_corner.tcl
 read_db $database
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc

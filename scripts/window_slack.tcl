@@ -1,20 +1,11 @@
 # Setup slack of the window path group on the routed block at the slow corner, with no exception on it
 set database $::env(DATABASE)
 set spef $::env(SPEF)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set_thread_count 4
 
 # Slow corner alone
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
-}
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-}
+set corner slow
+source scripts/read_corner.tcl
 read_db $database
 read_spef $spef
 set ::clock_tree_built 1

@@ -68,7 +68,9 @@ exact 2,798 cycles. The grid check finds each rail's vias on Metal1 and does not
 TopMetal1. The DRC deck does not check density, and the SRAMs are black boxes in DRC and LVS. The feed
 points for the drop check are written by `make power-sources` and not by the flow, so a grid change needs
 that target run by hand. Placed cells are 50,681 against the planned 31,000, inside the locked ceiling of
-62,000. No single, uninterrupted `make signoff` from a clean checkout of the release commit has been run:
+62,000. The hand-off models carry no on-chip variation and leave out clock-gating checks, so at the inputs they
+show more slack than the block's own timing, up to 0.15 ns of hold at fast (doc/integration.rst, Views tried
+as the chip uses them). No single, uninterrupted `make signoff` from a clean checkout of the release commit has been run:
 r4's tree took the later flow scripts during the run, as said above, and make was stopped once and its dates
 set back (runs/r4_release.rst).
 
@@ -97,7 +99,8 @@ model/gen_cases.py` to rewrite the test cases. `make signoff` builds everything 
 the `signoff` command with `--record` (which writes runs/signoff.csv, to be committed) and then the own
 checks for what it does not measure (scan shift through every chain, clock skew and insertion delay at every
 corner in both modes, over the block and in each third of the strip, the `window` group's setup slack after
-routing, the views check, the four-state simulation and the floorplan check), and fails at the end if any of
+routing, the block's slack at its budgeted ports at slow and fast (`make check-ports`, added after release
+1.0), the views check, the four-state simulation and the floorplan check), and fails at the end if any of
 them failed. `make release-run` then applies the release bars to the same build, which compare the figures
 with that record.
 
