@@ -210,6 +210,16 @@ check-ports: $(BUILD)/6_final.odb scripts/port_slack.tcl
 
 backend: gds check-scan clock-skew check-window check-ports
 
+# The kit's density rules on the final GDS, which the sign-off DRC leaves out. The GDS holds no metal or Activ fill,
+# so the minimum densities are not met (doc/integration.rst, What was not checked); the target reports the figures
+# and fails with the deck.
+DENSITY_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+.PHONY: density
+density: $(BUILD)/6_final.gds
+	rm -rf $(BUILD)/density
+	$(PYTHON_EXE) $(DENSITY_RUNNER) --path=$(abspath $<) --topcell=orangite_mud --density_only --density_thr=4 \
+		--run_dir=$(abspath $(BUILD))/density 2>&1 | tee $(BUILD)/logs/density.log
+
 # Hand-off views from the routed block: GDS, LEF, netlist, SDC, and Liberty and SPEF at each corner. Each timing
 # model is written in a session with only its corner loaded. The LEF, the models and the SDC are also copied to
 # views/, where they are committed and sign-off holds them to this build.

@@ -283,7 +283,27 @@ What was not checked
 --------------------
 
 The abstract has no antenna values, so the chip's nets into the block's pins need antenna protection of their
-own. The GDS holds filler cells but no metal fill, and the block's DRC leaves density unchecked, as it leaves
-the SRAMs' insides to the kit. No typical-corner model is delivered, and the SPEF files scale one nominal
-extraction rather than extract at RC corners. The views were read by OpenROAD only, and the skew script does
+own. The sign-off DRC leaves density out, and it leaves the SRAMs' insides to the kit. The GDS holds filler cells
+but no metal or Activ fill. The kit's density deck (``make density``), run on r4's GDS in 23 minutes on 4
+threads, passes every maximum and the gate poly minimum (23.59% against 15%), and fails every other minimum:
+
+=========  ========  =======  ===============================================================
+layer      density   minimum  windows of 800 by 800 um that fail the 25% minimum (MnFil.h)
+=========  ========  =======  ===============================================================
+Activ      32.05%    35%      none
+Metal1     26.55%    35%      6
+Metal2     14.70%    35%      18
+Metal3     17.74%    35%      18
+Metal4     15.51%    35%      18
+Metal5     20.20%    35%      15
+TopMetal1  10.33%    25%      none
+TopMetal2  0%        25%      none
+=========  ========  =======  ===============================================================
+
+The densities are over the die (3.77 mm2). The chip's fill must therefore fill inside the block's outline
+too, on every layer from Activ to TopMetal1, although the abstract's obstructions cover the core: it has to
+work on the GDS, where the block's own shapes are the keep-out. The block's SPEF holds no fill, so only the
+chip's timing after fill shows what fill costs the block's setup margin at slow (0.101 ns). No
+typical-corner model is delivered, and the SPEF files scale one nominal extraction rather than extract at RC
+corners. The views were read by OpenROAD only, and the skew script does
 not measure ``pclk``, so its insertion delay rests on the models alone.

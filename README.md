@@ -46,7 +46,7 @@ holds for the chip (doc/integration.rst).
 | static IR drop | 3% per rail | VDD 0.063% (0.756 mV), VSS 0.061% (0.728 mV), fed at 235 and 240 crossings | `r4` sign-off |
 | power | with the workload's activity | 79.9 mW at typical (64.4 mW internal, 15.5 mW switching, 0.02 mW leakage) | `r4` sign-off |
 | routing | Metal1 to Metal5, clean | no overflow, no router marker, no antenna, nothing on TopMetal2 | `r4` |
-| DRC and LVS | clean, no waiver | DRC clean on the kit's deck with its extra rules (density not checked by it, SRAMs as black boxes); LVS clean, 12 of 12 | `r4` sign-off |
+| DRC and LVS | clean, no waiver | DRC clean on the kit's deck with its extra rules (SRAMs as black boxes); LVS clean, 12 of 12. Density is left out of that deck, and the kit's density deck fails its minimums on the unfilled block (`make density`) | `r4` sign-off; density own |
 | scan | 9 chains, none mixing clocks | 8 clk chains of 883 or 884 flops, 1 pclk chain of 87; shift check passes | `r4`, scripts/check_scan.py |
 | equivalence | final netlist equal to synthesis and RTL | passes (equiv, rtl) | `r4` sign-off |
 | search time, 6 lanes | at most 2,806 cycles | 2,798 cycles (`FIGURE search_cycles`), in every frame | bench |
@@ -65,7 +65,10 @@ scheduler's step register. The skew is met by buffers ahead of the early clock g
 block, rather than by the tree builder. The clock tree is the tree builder's H-tree and not the eight-tap
 trunk of the architecture. The bench sees the pass lengths only through SEARCH_CYCLES, which it holds to the
 exact 2,798 cycles. The grid check finds each rail's vias on Metal1 and does not follow each stack up to
-TopMetal1. The DRC deck does not check density, and the SRAMs are black boxes in DRC and LVS. The feed
+TopMetal1. The sign-off DRC leaves density out, and the SRAMs are black boxes in DRC and LVS. The block holds no
+metal or Activ fill, and the kit's density deck (`make density`) on r4's GDS fails the minimum densities:
+Activ 32.05% and Metal1 to Metal5 14.70 to 26.55% against 35%, TopMetal1 10.33% against 25%; the chip's fill
+must cover the block (doc/integration.rst, What was not checked). The feed
 points for the drop check are written by `make power-sources` and not by the flow, so a grid change needs
 that target run by hand. Placed cells are 50,681 against the planned 31,000, inside the locked ceiling of
 62,000. The hand-off models carry no on-chip variation and leave out clock-gating checks, so at the inputs they
@@ -94,7 +97,8 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected 
 Other targets: `make placed` and `make reports` for the placed block and its timing in both modes,
 `make gds` for the routed, repaired and filled block, `make views` for the hand-off views (GDS, LEF,
 netlist, SDC, and Liberty and SPEF at the slow and fast corners), `make signoff` for the whole sign-off,
-`make check-views` for the views tried as the chip uses them, `make picture`, and `/usr/bin/python3
+`make check-views` for the views tried as the chip uses them, `make check-ports` for the block's own slack
+at its budgeted ports, `make density` for the kit's density deck on the final GDS, `make picture`, and `/usr/bin/python3
 model/gen_cases.py` to rewrite the test cases. `make signoff` builds everything from the checkout, runs
 the `signoff` command with `--record` (which writes runs/signoff.csv, to be committed) and then the own
 checks for what it does not measure (scan shift through every chain, clock skew and insertion delay at every
