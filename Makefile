@@ -214,11 +214,23 @@ backend: gds check-scan clock-skew check-window check-ports
 # so the minimum densities are not met (doc/integration.rst, What was not checked); the target reports the figures
 # and fails with the deck.
 DENSITY_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-.PHONY: density
-density: $(BUILD)/6_final.gds
-	rm -rf $(BUILD)/density
+DENSITY_GDS ?= $(BUILD)/6_final.gds
+DENSITY_DIR ?= $(BUILD)/density
+.PHONY: density fill-trial
+density: $(DENSITY_GDS)
+	rm -rf $(DENSITY_DIR)
 	$(PYTHON_EXE) $(DENSITY_RUNNER) --path=$(abspath $<) --topcell=orangite_mud --density_only --density_thr=4 \
-		--run_dir=$(abspath $(BUILD))/density 2>&1 | tee $(BUILD)/logs/density.log
+		--run_dir=$(abspath $(DENSITY_DIR)) 2>&1 | tee $(DENSITY_DIR).log
+
+# Metal fill tried on the final database outside the flow (scripts/fill_trial.tcl): the fill's shapes, the slack
+# at slow with the fill tied to VSS as a bound on its cost, and the density deck on the filled GDS
+FILL_DIR := $(BUILD)/fill_trial
+fill-trial: $(BUILD)/6_final.odb scripts/fill_trial.tcl flow/6_2_gds.py
+	mkdir -p $(FILL_DIR)
+	DATABASE=$< FILL_DIR=$(FILL_DIR) $(OPENROAD) scripts/fill_trial.tcl 2>&1 | tee $(BUILD)/logs/fill_trial.log
+	klayout -b -r flow/6_2_gds.py -rd def_file=$(FILL_DIR)/filled.def -rd out_file=$(FILL_DIR)/filled.gds 2>&1 | \
+		tee $(BUILD)/logs/fill_trial_gds.log
+	$(MAKE) --no-print-directory density DENSITY_GDS=$(FILL_DIR)/filled.gds DENSITY_DIR=$(FILL_DIR)/density
 
 # Hand-off views from the routed block: GDS, LEF, netlist, SDC, and Liberty and SPEF at each corner. Each timing
 # model is written in a session with only its corner loaded. The LEF, the models and the SDC are also copied to

@@ -300,10 +300,22 @@ TopMetal1  10.33%    25%      none
 TopMetal2  0%        25%      none
 =========  ========  =======  ===============================================================
 
-The densities are over the die (3.77 mm2). The chip's fill must therefore fill inside the block's outline
-too, on every layer from Activ to TopMetal1, although the abstract's obstructions cover the core: it has to
-work on the GDS, where the block's own shapes are the keep-out. The block's SPEF holds no fill, so only the
-chip's timing after fill shows what fill costs the block's setup margin at slow (0.101 ns). No
-typical-corner model is delivered, and the SPEF files scale one nominal extraction rather than extract at RC
-corners. The views were read by OpenROAD only, and the skew script does
+The densities are over the die (3.77 mm2). The global minimums count over the whole chip, but the windows of
+800 by 800 um lie inside the block too, so the block's metal needs fill inside its outline on Metal1 to
+Metal3 at least, although the abstract's obstructions cover the core.
+
+``make fill-trial`` (scripts/fill_trial.tcl) tried that on r4's final database, outside the flow: OpenROAD's
+``density_fill`` with shapes of 2 by 5 um on Metal1 to Metal5 and 10 by 5 um on TopMetal1, 1 um from other
+metal (4.9 um on TopMetal1), none over the SRAMs and none on TopMetal2. It placed 204,163 shapes (Metal1 4,349,
+Metal2 30,042, Metal3 36,621, Metal4 60,958, Metal5 49,757, TopMetal1 22,436). On the filled GDS the density deck
+reads Metal1 27.70%, Metal2 22.67%, Metal3 27.45%, Metal4 31.68%, Metal5 33.40% and TopMetal1 40.09%, so
+TopMetal1 meets its minimum, and 6, 18 and 11 windows still fail on Metal1 to Metal3. The flow's extraction does not see
+the fill, so the trial also extracted it tied to VSS, which loads the wires more than floating fill does:
+setup at slow then falls from +0.101 to -0.080 ns, on the same clock-gating check of lane 3's window gate, and
+hold rises from 0.145 to 0.160 ns. Fill over the block may therefore cost up to 0.18 ns of setup at slow,
+more than the block's margin. The chip must not fill over the block without timing the block with that fill,
+and the block itself has to be closed with its fill in a later release. No DRC was run on the trial's GDS.
+
+No typical-corner model is delivered, and the SPEF files scale one nominal extraction rather than extract at
+RC corners. The views were read by OpenROAD only, and the skew script does
 not measure ``pclk``, so its insertion delay rests on the models alone.

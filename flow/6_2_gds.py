@@ -22,14 +22,16 @@ lefdef.lef_files = [os.path.join(kit, "libs.ref/sg13g2_stdcell/lef/sg13g2_tech.l
                    [os.path.join(kit, f"libs.ref/sg13g2_sram/lef/{macro}.lef") for macro in macros]
 lefdef.read_lef_with_def = False
 
-# Wiring from the DEF, cell outlines emptied for the kit's layouts
+# Wiring from the DEF, cell outlines emptied for the kit's layouts. The reader puts a DEF's metal fill, which the
+# flow makes none of and make fill-trial does, in a cell of its own, which is kept.
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
 if top is None:
     sys.exit(f"gds: the DEF has no cell {top_name}")
 for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_") and \
+            cell.name != f"{top_name}_DEF_FILL":
         cell.clear()
 
 # Cell and SRAM layouts

@@ -67,8 +67,10 @@ trunk of the architecture. The bench sees the pass lengths only through SEARCH_C
 exact 2,798 cycles. The grid check finds each rail's vias on Metal1 and does not follow each stack up to
 TopMetal1. The sign-off DRC leaves density out, and the SRAMs are black boxes in DRC and LVS. The block holds no
 metal or Activ fill, and the kit's density deck (`make density`) on r4's GDS fails the minimum densities:
-Activ 32.05% and Metal1 to Metal5 14.70 to 26.55% against 35%, TopMetal1 10.33% against 25%; the chip's fill
-must cover the block (doc/integration.rst, What was not checked). The feed
+Activ 32.05% and Metal1 to Metal5 14.70 to 26.55% against 35%, TopMetal1 10.33% against 25%. A fill tried on
+r4's database (`make fill-trial`) raises Metal1 to Metal5 to 22.67 to 33.40%, and when the fill is extracted
+tied to VSS, as a bound, setup at slow falls to -0.080 ns. The block is not yet closed with fill, and the chip
+must not fill over it without timing it (doc/integration.rst, What was not checked). The feed
 points for the drop check are written by `make power-sources` and not by the flow, so a grid change needs
 that target run by hand. Placed cells are 50,681 against the planned 31,000, inside the locked ceiling of
 62,000. The hand-off models carry no on-chip variation and leave out clock-gating checks, so at the inputs they
@@ -98,7 +100,8 @@ Other targets: `make placed` and `make reports` for the placed block and its tim
 `make gds` for the routed, repaired and filled block, `make views` for the hand-off views (GDS, LEF,
 netlist, SDC, and Liberty and SPEF at the slow and fast corners), `make signoff` for the whole sign-off,
 `make check-views` for the views tried as the chip uses them, `make check-ports` for the block's own slack
-at its budgeted ports, `make density` for the kit's density deck on the final GDS, `make picture`, and `/usr/bin/python3
+at its budgeted ports, `make density` for the kit's density deck on the final GDS, `make fill-trial` for metal fill tried on the
+final database, `make picture`, and `/usr/bin/python3
 model/gen_cases.py` to rewrite the test cases. `make signoff` builds everything from the checkout, runs
 the `signoff` command with `--record` (which writes runs/signoff.csv, to be committed) and then the own
 checks for what it does not measure (scan shift through every chain, clock skew and insertion delay at every
