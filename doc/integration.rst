@@ -314,7 +314,11 @@ the fill, so the trial also extracted it tied to VSS, which loads the wires more
 setup at slow then falls from +0.101 to -0.080 ns, on the same clock-gating check of lane 3's window gate, and
 hold rises from 0.145 to 0.160 ns. Fill over the block may therefore cost up to 0.18 ns of setup at slow,
 more than the block's margin. The chip must not fill over the block without timing the block with that fill,
-and the block itself has to be closed with its fill in a later release. No DRC was run on the trial's GDS.
+and the block itself has to be closed with its fill in a later release. The kit's DRC deck, run by hand on
+the trial's GDS without its extra rules and density (50 minutes on 6 workers), marks nothing on the fill. Its
+only markers are 7,424 Metal1 pin shapes off the 5 nm grid, 6,144 of them inside the 512 by 64 SRAMs'
+layouts; r4's GDS without fill has the same 7,424, and sign-off's DRC, which leaves the SRAMs' insides to the
+kit, does not report them.
 
 No typical-corner model is delivered, and the SPEF files scale one nominal extraction rather than extract at
 RC corners. The views were read by OpenROAD only, and the skew script does
