@@ -317,8 +317,8 @@ more than the block's margin. The chip must not fill over the block without timi
 and the block itself has to be closed with its fill in a later release. The kit's DRC deck, run by hand on
 the trial's GDS without its extra rules and density (50 minutes on 6 workers), marks nothing on the fill. Its
 only markers are 7,424 Metal1 pin shapes off the 5 nm grid, 6,144 of them inside the 512 by 64 SRAMs'
-layouts; r4's GDS without fill has the same 7,424, and sign-off's DRC, which leaves the SRAMs' insides to the
-kit, does not report them.
+layouts; r4's GDS without fill has the same 7,424, and sign-off's DRC does not report them. Where the other
+1,280 lie was not traced.
 
 No typical-corner model is delivered, and the SPEF files scale one nominal extraction rather than extract at
 RC corners. The views were read by OpenROAD only, and the skew script does
