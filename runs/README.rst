@@ -25,6 +25,7 @@ r3a     routed      -0.516    -7.006    -0.283    0         0      --           
 r3p     placed      +0.216    0         -0.712    not run   --     1.826         r3_six_lanes.rst
 r3      signoff     +0.013    0         +0.169    0         16     3.770 (die)   r3_six_lanes.rst
 r4      signoff     +0.101    0         +0.145    0         0      3.770 (die)   r4_release.rst
+r5      signoff     +0.101    0         +0.145    0         0      3.770 (die)   r5_release.rst
 ======  ==========  ========  ========  ========  ========  =====  ============  ==========================
 
 The placements p1 to p3 ran the same flow (make reports) on 8 threads in about 9 minutes, with a core of
@@ -38,4 +39,5 @@ Liberty (0.1.4); r3a was a trial of an earlier 6-lane RTL whose row gives its fi
 r3's placement.
 
 Run r4 is r3's RTL and outline with the grid stage's TopVia1 fix and the clock gates' balance in the repair
-rounds. It is release 1.0, and runs/signoff.csv holds its figures.
+rounds, and runs/signoff.csv holds its figures. Run r5 is release 1.0: one ``make signoff`` from a clean
+checkout of commit e060eab, whose results equal r4's and whose record equals r4's.

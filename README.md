@@ -18,45 +18,50 @@ in the channel between them and the window registers along the banks. The west f
 combiner, the regenerator, the code memory (south) and the channel estimates (north).
 doc/images/placed.png shows the same run's placement in the same colours.
 
-**Release 1.0, signed off.** Run `r4` was built by make on 8 threads in an empty build folder. It began from
-the tree of commit b9a98d6, and the flow changes of the next commits were put into its tree before the stages
-that read them ran, so every stage ran the scripts of commit 2472116 (flow/pdn.tcl but for one comment).
-`signoff run signoff/orangite_mud.toml --record` on it gives SIGNOFF PASS (29 checks pass, and
-lock, frozen, levels, faults and record have nothing to judge), and every own check passes (scan shift, clock skew
-and insertion delay in each third of the strip at every corner in both modes, the window group's slack, the
-views check, the four-state run and the floorplan check). `signoff run signoff/orangite_mud.toml --release`
-(make release-run) on the same build, after the record was written, also gives SIGNOFF PASS (30 checks
-pass, the record's among them). signoff/pending is empty. The RTL is frozen at 6 lanes, and so
-is the outline: a die of 3,600.48 by 1,047.06 um (3.77 mm2) around a core of 3,580.32 by 1,024.38 um
-(doc/spec.rst, Floorplan). runs/r4_release.rst records the run. Every cell is timed with the kit's
+**Release 1.0, signed off, is commit e060eab.** Run `r5` built it as the release is defined: one `make
+signoff` on 8 threads from a clean checkout of that commit, in an empty build folder, with nothing changed
+while it ran (5 hours 3 minutes). `signoff run signoff/orangite_mud.toml --record` gives SIGNOFF PASS (29
+checks pass, and lock, frozen, levels, faults and record have nothing to judge), and every own check that
+make signoff runs passes (scan shift, clock skew and insertion delay in each third of the strip at every
+corner in both modes, the window group's slack, the views check, the four-state run and the floorplan
+check). `signoff run signoff/orangite_mud.toml --release` on the same build also gives SIGNOFF PASS (30
+checks pass, the record's among them), and `signoff lock` in a working copy of the commit gives LOCK PASS.
+signoff/pending is empty. r5's netlists, GDS, views and record equal those of run `r4`, which first gave
+these figures from a tree that took later scripts during its run (runs/r4_release.rst, runs/r5_release.rst).
+The later commits add checks and trials (`make check-ports`, `make density`, `make fill-trial`), a GDS stage
+that keeps a DEF's fill cell, and documents; they were run on r5's build and are not part of release 1.0.
+The RTL is frozen at 6 lanes, and so is the outline: a die of 3,600.48 by 1,047.06 um (3.77 mm2) around a core of 3,580.32 by 1,024.38 um
+(doc/spec.rst, Floorplan). Every cell is timed with the kit's
 standard-cell Liberty (revision 0.1.4), in the flow, in sign-off and in the hand-off models, which views/
 holds for the chip (doc/integration.rst).
 
 ## Targets and results
 
+The run column names run `r5`, commit e060eab, whose figures equal run `r4`'s.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, kit Liberty 0.1.4 | setup met: WNS +0.101 ns at slow, +2.356 ns at typical, +3.325 ns at fast in `func`; +11.99 ns at slow in `shift`; TNS 0 | `r4` sign-off |
-| hold, slow and fast | met | met: WNS +0.145 ns at slow, +0.091 ns at typical, +0.050 ns at fast, alike in both modes; TNS 0 | `r4` sign-off |
-| window path group | met with no exception | +0.117 ns after routing (u_window.gen_order[0].even_lower_q to lane 4); the block's worst setup path, +0.101 ns, is a clock-gating check | `r4`, scripts/window_slack.tcl |
-| clock skew | 0.6 ns over every clk sink, along the strip | met at every corner: 0.462 ns at slow over all sinks (west 0.447, middle 0.444, east 0.447 ns), 0.321 ns at typical (0.276, 0.318, 0.321), 0.254 ns at fast (0.188, 0.246, 0.254); alike in both modes | `r4`, scripts/clock_skew.tcl |
-| clock insertion delay | as low as the skew allows | 2.836 to 3.298 ns at slow (mean 2.979), 1.831 to 2.153 ns at typical, 1.262 to 1.516 ns at fast | `r4`, scripts/clock_skew.tcl |
-| electrical | Liberty and SDC slew, capacitance, fan-out 8 | no violation at any corner; every switching port buffered at its pin from placement on | `r4` sign-off |
-| port budgets | the interface's input and output delays | met at placement, after the tree and at global route in the flow, and after routing in sign-off, in both modes | `r4`, flow reports and sign-off |
-| static IR drop | 3% per rail | VDD 0.063% (0.756 mV), VSS 0.061% (0.728 mV), fed at 235 and 240 crossings | `r4` sign-off |
-| power | with the workload's activity | 79.9 mW at typical (64.4 mW internal, 15.5 mW switching, 0.02 mW leakage) | `r4` sign-off |
-| routing | Metal1 to Metal5, clean | no overflow, no router marker, no antenna, nothing on TopMetal2 | `r4` |
-| DRC and LVS | clean, no waiver | DRC clean on the kit's deck with its extra rules (SRAMs as black boxes); LVS clean, 12 of 12. Density is left out of that deck, and the kit's density deck fails its minimums on the unfilled block (`make density`) | `r4` sign-off; density own |
-| scan | 9 chains, none mixing clocks | 8 clk chains of 883 or 884 flops, 1 pclk chain of 87; shift check passes | `r4`, scripts/check_scan.py |
-| equivalence | final netlist equal to synthesis and RTL | passes (equiv, rtl) | `r4` sign-off |
+| core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, kit Liberty 0.1.4 | setup met: WNS +0.101 ns at slow, +2.356 ns at typical, +3.325 ns at fast in `func`; +11.99 ns at slow in `shift`; TNS 0 | `r5` sign-off |
+| hold, slow and fast | met | met: WNS +0.145 ns at slow, +0.091 ns at typical, +0.050 ns at fast, alike in both modes; TNS 0 | `r5` sign-off |
+| window path group | met with no exception | +0.117 ns after routing (u_window.gen_order[0].even_lower_q to lane 4); the block's worst setup path, +0.101 ns, is a clock-gating check | `r5`, scripts/window_slack.tcl |
+| clock skew | 0.6 ns over every clk sink, along the strip | met at every corner: 0.462 ns at slow over all sinks (west 0.447, middle 0.444, east 0.447 ns), 0.321 ns at typical (0.276, 0.318, 0.321), 0.254 ns at fast (0.188, 0.246, 0.254); alike in both modes | `r5`, scripts/clock_skew.tcl |
+| clock insertion delay | as low as the skew allows | 2.836 to 3.298 ns at slow (mean 2.979), 1.831 to 2.153 ns at typical, 1.262 to 1.516 ns at fast | `r5`, scripts/clock_skew.tcl |
+| electrical | Liberty and SDC slew, capacitance, fan-out 8 | no violation at any corner; every switching port buffered at its pin from placement on | `r5` sign-off |
+| port budgets | the interface's input and output delays | met at placement, after the tree and at global route in the flow, and after routing in sign-off, in both modes | `r5`, flow reports and sign-off |
+| static IR drop | 3% per rail | VDD 0.063% (0.756 mV), VSS 0.061% (0.728 mV), fed at 235 and 240 crossings | `r5` sign-off |
+| power | with the workload's activity | 79.9 mW at typical (64.4 mW internal, 15.5 mW switching, 0.02 mW leakage) | `r5` sign-off |
+| routing | Metal1 to Metal5, clean | no overflow, no router marker, no antenna, nothing on TopMetal2 | `r5` |
+| DRC and LVS | clean, no waiver | DRC clean on the kit's deck with its extra rules (SRAMs as black boxes); LVS clean, 12 of 12. Density is left out of that deck, and the kit's density deck fails its minimums on the unfilled block (`make density`) | `r5` sign-off; density own |
+| scan | 9 chains, none mixing clocks | 8 clk chains of 883 or 884 flops, 1 pclk chain of 87; shift check passes | `r5`, scripts/check_scan.py |
+| equivalence | final netlist equal to synthesis and RTL | passes (equiv, rtl) | `r5` sign-off |
 | search time, 6 lanes | at most 2,806 cycles | 2,798 cycles (`FIGURE search_cycles`), in every frame | bench |
 | frame time, 4 users | about 47,000 cycles | 46,903 cycles (`FIGURE frame_cycles`) | bench `workload` |
-| soft symbols | bit-exact with the model on a two-frame run with 4 users | all 12 bench runs pass | `r4` sign-off |
+| soft symbols | bit-exact with the model on a two-frame run with 4 users | all 12 bench runs pass | `r5` sign-off |
 | coverage | 90% of lines and branches | 100% of lines (977) and branches (373) | signoff `coverage` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20; the 4 survivors change nothing at the ports (runs/b3_survivors.rst) | signoff `mutants` |
-| placed cells | about 31,000 (locked ceiling 62,000) | 41,122 after synthesis, 44,372 placed, 50,681 routed (122 antenna diodes, 42 clock-gate balance buffers, fill cells not counted) | `r4` |
-| utilization | 46% at the start | 45.9% at the floorplan, 54% routed with the tree, repairs and diodes | `r4` |
-| hand-off views | LEF, models at slow and fast, SDC, rebuilt | views/, held to a fresh build by sign-off's `rebuilt`; make check-views passes | `r4` |
+| placed cells | about 31,000 (locked ceiling 62,000) | 41,122 after synthesis, 44,372 placed, 50,681 routed (122 antenna diodes, 42 clock-gate balance buffers, fill cells not counted) | `r5` |
+| utilization | 46% at the start | 45.9% at the floorplan, 54% routed with the tree, repairs and diodes | `r5` |
+| hand-off views | LEF, models at slow and fast, SDC, rebuilt | views/, held to a fresh build by sign-off's `rebuilt`; make check-views passes | `r5` |
 | residual read-modify-write | at most 6 cycles, odd | 5 cycles by construction, RTL assertion on the hazard | RTL |
 | control outputs after reset | never unknown | no unknown value in the four-state run | scripts/four_state.sh |
 
@@ -75,9 +80,7 @@ points for the drop check are written by `make power-sources` and not by the flo
 that target run by hand. Placed cells are 50,681 against the planned 31,000, inside the locked ceiling of
 62,000. The hand-off models carry no on-chip variation and leave out clock-gating checks, so at the inputs they
 show more slack than the block's own timing, up to 0.15 ns of hold at fast (doc/integration.rst, Views tried
-as the chip uses them). No single, uninterrupted `make signoff` from a clean checkout of the release commit has been run:
-r4's tree took the later flow scripts during the run, as said above, and make was stopped once and its dates
-set back (runs/r4_release.rst).
+as the chip uses them).
 
 ## Building and testing
 
