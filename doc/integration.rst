@@ -6,8 +6,9 @@ strip between the receive front end to the south and the modem controller to the
 what the chip's floorplan, clock tree, power grid and timing need from the block, and how the hand-off views
 were made and tried.
 
-Figures come from run r4, release 1.0, which the views were made from. The one marked (r2) comes from run r2,
-the earlier 8-lane build, and was not repeated since.
+Release 1.0 is commit e060eab, built by run r5 from a clean checkout. Figures come from run r4, whose
+netlists, GDS, views and sign-off figures r5 repeats exactly, so the committed views are r5's as well. The one
+marked (r2) comes from run r2, the earlier 8-lane build, and was not repeated since.
 
 Outline and pins
 ----------------
