@@ -57,3 +57,8 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_search_cycles"
 max = 2806
+
+# frozen outline: a die of 3,600.48 by 1,047.06 um, from the six-lane synthesis at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3770000
