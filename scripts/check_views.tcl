@@ -89,28 +89,9 @@ if {$master eq "NULL"} {
 }
 
 # One-instance top, its ports named and sized as the block's
-set buses {}
-set directions {}
-foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} continue
-    set name [$mterm getName]
-    set width 0
-    if {[regexp {^(\w+)\[(\d+)\]$} $name -> name bit]} {
-        set width [expr {max($bit + 1, [dict exists $buses $name] ? [dict get $buses $name] : 0)}]
-    }
-    dict set buses $name $width
-    dict set directions $name [string tolower [$mterm getIoType]]
-}
+source scripts/model_timing.tcl
 set top [file join $::env(BUILD_DIR) check_views_top.v]
-set handle [open $top w]
-puts $handle "module views_top ([join [dict keys $buses] {, }]);"
-dict for {name width} $buses {
-    set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
-    puts $handle "  [dict get $directions $name] $range$name;"
-}
-puts $handle "  orangite_mud u_block ([join [lmap name [dict keys $buses] {format ".%s(%s)" $name $name}] {, }]);"
-puts $handle "endmodule"
-close $handle
+set directions [write_one_instance_top $master $top]
 read_verilog $top
 link_design views_top
 
@@ -253,39 +234,8 @@ if {[dict exists $drawn TopMetal2]} {
 }
 
 # Constraints of the SDC view: clocks, derates, drivers, loads and port budgets
-set sdc [read_text $views/orangite_mud.sdc]
-set periods {}
-foreach {match clock period} [regexp -all -inline -line {^create_clock -name (\w+) -period ([0-9.]+)} $sdc] {
-    dict set periods $clock $period
-}
-foreach clock {clk pclk} {
-    if {![dict exists $periods $clock]} {
-        error "check_views: the SDC view defines no clock $clock"
-    }
-    foreach side {setup hold} {
-        if {![regexp -line "^set_clock_uncertainty -$side (\[0-9.\]+) $clock\$" $sdc -> value]} {
-            error "check_views: the SDC view gives $clock no $side uncertainty"
-        }
-        dict set uncertainty $clock $side $value
-    }
-}
-foreach side {early late} {
-    if {![regexp -line "^set_timing_derate -$side (\[0-9.\]+)\$" $sdc -> value]} {
-        error "check_views: the SDC view has no $side derate"
-    }
-    set derate($side) $value
-}
-set budgets {}
-foreach {match kind value clock side port} [regexp -all -inline -line \
-        {^set_(input|output)_delay ([0-9.]+) -clock \[get_clocks \{(\w+)\}\] -(min|max) .*\[get_ports \{([^\}]+)\}\]$} $sdc] {
-    dict set budgets $port $kind $side $value
-    dict set budgets $port clock $clock
-}
-set drivers [regexp -all -inline -line {^set_driving_cell .*$} $sdc]
-set loads [regexp -all -inline -line {^set_load .*$} $sdc]
-if {[llength $drivers] == 0 || [llength $loads] == 0} {
-    error "check_views: the SDC view has no driving cells or no loads"
-}
+set constraints [view_constraints [read_text $views/orangite_mud.sdc]]
+set budgets [dict get $constraints budgets]
 
 # The budgets apply to the sample, symbol and APB ports.
 source scripts/port_groups.tcl
@@ -316,14 +266,6 @@ dict for {group patterns} $port_groups {
 # Bits 1:0 of the APB byte address are never read (Orangite-MUD interface specification, Register map), so they
 # have no arc.
 set unread {apb_addr[0] apb_addr[1]}
-proc pin_text {library name} {
-    set start [string first "pin(\"$name\")" $library]
-    if {$start < 0} {
-        return ""
-    }
-    set end [string first "pin(" $library [expr {$start + 1}]]
-    return [string range $library $start [expr {$end < 0 ? "end" : $end - 1}]]
-}
 foreach corner [dict keys $corners] {
     set library($corner) [read_text $views/orangite_mud_$corner.lib]
     set missing {}
@@ -345,33 +287,13 @@ foreach corner [dict keys $corners] {
     }
 }
 
-# Insertion delay that a model carries at a clock pin, for a rising edge
-proc clock_tree {library clock side} {
-    set pattern "${side}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*\\S\\s*values\\(\"(\[-0-9.\]+)\"\\)"
-    if {![regexp $pattern [pin_text $library $clock] -> value]} {
-        error "check_views: a model carries no ${side}_clock_tree_path at $clock"
-    }
-    return $value
-}
+# Clocks as the chip brings them (scripts/model_timing.tcl)
+chip_clocks $constraints
 
-# Clocks as the chip brings them
-# Each clock reaches its pin through the SDC view's driving cell and is propagated from there, and the
-# neighbours' registers are clocked later by the middle of the model's insertion delay, which the budgets
-# below add to their delays. In propagated mode the models' arcs alone time the ports. With both corners
-# loaded, OpenSTA would take a macro's clock tree delay from the first library read at every corner, so this
-# check reads it from each model itself.
-foreach clock {clk pclk} {
-    create_clock -name $clock -period [dict get $periods $clock] [get_ports $clock]
-    create_clock -name ${clock}_neighbour -period [dict get $periods $clock]
-    foreach name [list $clock ${clock}_neighbour] {
-        set_clock_uncertainty -setup [dict get $uncertainty $clock setup] [get_clocks $name]
-        set_clock_uncertainty -hold [dict get $uncertainty $clock hold] [get_clocks $name]
-    }
-}
-set_propagated_clock [get_clocks {clk pclk}]
-set_clock_groups -asynchronous -group {clk clk_neighbour} -group {pclk pclk_neighbour}
-foreach line [concat $drivers $loads] {
-    eval $line
+# The block's own slack at each port group, from make check-ports
+set port_logs [lmap corner [dict keys $corners] {file join $::env(BUILD_DIR) logs port_slack_$corner.log}]
+if {[info exists ::env(PORT_LOGS)]} {
+    set port_logs $::env(PORT_LOGS)
 }
 
 # The skew script times clk from the SDC view's driving cell at the pin, with the late derate on every sink and
@@ -381,57 +303,59 @@ foreach line [concat $drivers $loads] {
 # 0.02 ns.
 set tolerance 0.1
 set spread_tolerance 0.02
-foreach corner [dict keys $corners] log $skew_logs {
+foreach corner [dict keys $corners] log $skew_logs port_log $port_logs {
+    set clocks [neighbour_budgets $constraints $library($corner) $corner]
     foreach clock {clk pclk} {
-        sta::redirect_string_begin
-        report_clock_latency -clock $clock -scenes $corner -digits 4
-        set report [sta::redirect_string_end]
-        if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $report -> low driver]} {
-            error "check_views: no clock latency of $clock at the block's pin at $corner"
-        }
-        set earliest($clock) [clock_tree $library($corner) $clock min]
-        set latest($clock) [clock_tree $library($corner) $clock max]
-        set lead($clock) [expr {$driver + ($earliest($clock) + $latest($clock)) / 2}]
+        lassign [dict get $clocks $clock] pin_delay($clock) earliest($clock) latest($clock) lead
         note [format "%s %-4s at the pin after %.3f ns, in the block %.3f to %.3f ns more, neighbours at %.3f ns" \
-            $corner $clock $driver $earliest($clock) $latest($clock) $lead($clock)]
-        set pin_delay($clock) $driver
+            $corner $clock $pin_delay($clock) $earliest($clock) $latest($clock) $lead]
     }
 
-    # Budgets from the neighbours' clock, derated as the SDC view derates the block's mean clock arrival
-    dict for {name budget} $budgets {
-        if {![dict exists $found $name]} continue
-        set clock [dict get $budget clock]
-        set late [expr {$lead($clock) * $derate(late)}]
-        set early [expr {$lead($clock) * $derate(early)}]
-        if {[dict exists $budget input]} {
-            set_input_delay -clock ${clock}_neighbour -max [expr {[dict get $budget input max] + $late}] [get_ports $name]
-            set_input_delay -clock ${clock}_neighbour -min [expr {[dict get $budget input min] + $early}] [get_ports $name]
-        } else {
-            set_output_delay -clock ${clock}_neighbour -max [expr {[dict get $budget output max] - $early}] [get_ports $name]
-            set_output_delay -clock ${clock}_neighbour -min [expr {[dict get $budget output min] - $late}] [get_ports $name]
+    # Worst slack of each group against its budget, and against the block's own
+    # make check-ports prints its figures to 1 ps, so the models' are rounded as those are before they are compared.
+    set own {}
+    if {![file readable $port_log]} {
+        fail "$corner: no port slack script output at $port_log (make check-ports)"
+    } else {
+        foreach {match group count setup hold} [regexp -all -inline -line \
+                "^port_slack: $corner (\\w+)\\s+(\\d+) ports, setup (-?\[0-9.\]+) ns \\(\[^)\]*\\), hold (-?\[0-9.\]+) ns" \
+                [read_text $port_log]] {
+            dict set own $group [list $count $setup $hold]
         }
     }
-
-    # Worst slack of each group against its budget
     dict for {group names} $members {
         set ports [get_ports $names]
         set figures {}
-        foreach delay {max min} {
-            set key [expr {[string match *input* [get_property [lindex $ports 0] direction]] ? "-from" : "-to"}]
-            set ends [find_timing_paths $key $ports -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
-            if {[llength $ends] == 0} {
+        foreach delay {max min} check {setup hold} {
+            set worst [port_slack $ports $delay "" $corner]
+            if {[llength $worst] == 0} {
                 fail "$corner $group: no $delay path through the model"
                 lappend figures none
                 continue
             }
-            set slack [get_property [lindex $ends 0] slack]
-            lappend figures [format "%.3f ns" $slack]
+            lassign $worst slack endpoint
+            set slack [format %.3f $slack]
+            lappend figures "$slack ns"
             if {$slack < 0} {
-                fail [format "%s %s: %s slack %.3f ns at %s" $corner $group [expr {$delay eq "max" ? "setup" : "hold"}] \
-                    $slack [get_full_name [get_property [lindex $ends 0] endpoint]]]
+                fail "$corner $group: $check slack $slack ns at $endpoint"
+            }
+            if {![dict exists $own $group]} continue
+            set block [lindex [dict get $own $group] [expr {$check eq "setup" ? 1 : 2}]]
+            if {$slack > $block} {
+                fail "$corner $group: the model's $check slack $slack ns exceeds the block's own $block ns at $endpoint"
             }
         }
-        note [format "%s %-14s %3d ports, setup slack %s, hold slack %s" $corner $group [llength $names] {*}$figures]
+        if {![dict exists $own $group]} {
+            fail "$corner $group: no figures of the group in $port_log"
+            lappend figures "none of the block's own"
+        } else {
+            lassign [dict get $own $group] count setup hold
+            if {$count != [llength $names]} {
+                fail "$corner $group: $port_log times $count ports, against the model's [llength $names]"
+            }
+            lappend figures "block's own $setup and $hold ns"
+        }
+        note [format "%s %-14s %3d ports, setup slack %s, hold slack %s, %s" $corner $group [llength $names] {*}$figures]
     }
 
     # Insertion delay against the skew script's figure
@@ -452,8 +376,8 @@ foreach corner [dict keys $corners] log $skew_logs {
         fail "$corner: no insertion delay over all sinks in $log"
         continue
     }
-    set model_last [expr {($pin_delay(clk) + $latest(clk)) * $derate(late)}]
-    set model_first [expr {($pin_delay(clk) + $earliest(clk)) * $derate(early)}]
+    set model_last [expr {($pin_delay(clk) + $latest(clk)) * [dict get $constraints derate late]}]
+    set model_first [expr {($pin_delay(clk) + $earliest(clk)) * [dict get $constraints derate early]}]
     set skew_first [expr {$last - $spread}]
     note [format "%s clk insertion delay with the driver and derates: models %.3f to %.3f ns, skew script %.3f to %.3f ns" \
         $corner $model_first $model_last $skew_first $last]
