@@ -53,8 +53,8 @@ if {[file extension $start] eq ".v"} {
 # Cells kept out of repair and placement, as the kit's platform sets them
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 
-# Wire parasitics for placement estimates
-source $platform/setRC.tcl
+# Wire parasitics for placement and global-route estimates, fitted to the extraction of a filled, routed block
+source flow/wire_rc.tcl
 
 # Signal and clock routing stay on Metal1 to Metal5, and need the tracks of a floorplan.
 if {[file extension $start] ne ".v"} {
