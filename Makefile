@@ -17,7 +17,7 @@ export DESIGN_JSON
 # Yosys's ABC can hang with a long TMPDIR.
 export TMPDIR := /tmp
 
-SETUP := flow/setup.tcl flow/extraction.tcl constraints/func.sdc
+SETUP := flow/setup.tcl flow/wire_rc.tcl flow/extraction.tcl constraints/func.sdc
 
 .PHONY: synth floorplan scan pdn global_place resize detail_place placed reports picture place \
 	check-floorplan clean-flow test model-test four-state bench-test early ci power-sources
@@ -68,8 +68,9 @@ reports: $(BUILD)/3_place.odb constraints/shift.sdc flow/report.tcl
 	MODE=shift $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/report_shift.log
 	grep -h '^Report\|^Ports' $(BUILD)/logs/report_func.log $(BUILD)/logs/report_shift.log
 
-# The README's pictures are these, reduced to 64 colours (ImageMagick).
-picture: doc/images/placed.png doc/images/routed.png
+# The README's pictures are these, reduced to 64 colours (ImageMagick). The routed block is shown without its
+# metal fill, and a 100 by 50 um window in the middle of the lanes with it.
+picture: doc/images/placed.png doc/images/routed.png doc/images/fill.png
 $(BUILD)/reports/3_place.png: flow/picture.tcl $(BUILD)/3_place.odb
 	PICTURE_STAGE=3_place QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/picture.tcl 2>&1 | \
 		tee $(BUILD)/logs/picture_placed.log
@@ -78,10 +79,17 @@ $(BUILD)/reports/6_final.png: flow/picture.tcl $(BUILD)/6_final.odb
 	PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/picture.tcl 2>&1 | \
 		tee $(BUILD)/logs/picture_routed.log
 	test -s $@
+$(BUILD)/reports/6_final_fill.png: flow/picture.tcl $(BUILD)/6_final.odb
+	PICTURE_STAGE=6_final PICTURE_NAME=6_final_fill PICTURE_FILL=1 PICTURE_AREA="1600 400 1700 450" \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/picture.tcl 2>&1 | tee $(BUILD)/logs/picture_fill.log
+	test -s $@
 doc/images/placed.png: $(BUILD)/reports/3_place.png
 	mkdir -p doc/images
 	convert $< -colors 64 -define png:compression-level=9 $@
 doc/images/routed.png: $(BUILD)/reports/6_final.png
+	mkdir -p doc/images
+	convert $< -colors 64 -define png:compression-level=9 $@
+doc/images/fill.png: $(BUILD)/reports/6_final_fill.png
 	mkdir -p doc/images
 	convert $< -colors 64 -define png:compression-level=9 $@
 
@@ -91,6 +99,19 @@ check-floorplan: $(BUILD)/3_3_detail_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Wire RC for the estimates before routing, fitted to a filled, routed block's extraction (flow/wire_rc.tcl), and
+# the estimates' error against the extraction on the window nets and the rest, at placement and global route
+.PHONY: wire-rc estimate-error
+wire-rc: $(BUILD)/5_5_fill.odb $(BUILD)/5_5_fill_slow.spef scripts/rc_calibration.tcl
+	DATABASE=$(BUILD)/5_5_fill.odb SPEF=$(BUILD)/5_5_fill.spef $(OPENROAD) scripts/rc_calibration.tcl 2>&1 | \
+		grep '^rc_calibration'
+
+estimate-error: $(BUILD)/3_place.odb $(BUILD)/5_1_global_route.odb $(BUILD)/5_5_fill_slow.spef scripts/estimate_error.tcl
+	for stage in 3_place:placement 5_1_global_route:global_route; do \
+		DATABASE=$(BUILD)/$${stage%:*}.odb ESTIMATE=$${stage#*:} SPEF=$(BUILD)/5_5_fill_slow.spef RC=flow/wire_rc.tcl \
+			$(OPENROAD) scripts/estimate_error.tcl 2>&1 | grep '^estimate_error' || exit 1; \
+	done
 
 # Static-drop feed points for sign-off, where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 power-sources: $(BUILD)/2_3_pdn.odb
@@ -122,13 +143,15 @@ test: model-test four-state bench-test
 ci: test early check-floorplan
 
 # Back end from the placed block: scan chains, clock trees, routing, fill and GDS
-.PHONY: scan_stitch cts global_route route eco final gds routed check-scan clock-skew check-window check-ports backend
+.PHONY: scan_stitch cts global_route route fill eco final gds routed check-scan clock-skew check-window check-ports \
+	check-fill backend
 
 scan_stitch: $(BUILD)/4_1_scan_stitch.odb
 cts: $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/5_6_eco.odb
+eco: $(BUILD)/5_7_eco.odb
+fill: $(BUILD)/5_5_fill.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 routed: gds
@@ -156,28 +179,41 @@ $(BUILD)/5_3_antenna_slow.spef $(BUILD)/5_3_antenna_fast.spef &: flow/extract.tc
 $(BUILD)/5_4_eco.odb: flow/eco.tcl flow/clock_split.tcl flow/clock_balance.tcl $(SETUP) $(BUILD)/5_3_antenna_slow.spef
 	ECO_FROM=5_3_antenna ECO_TO=5_4_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_4_eco.log
 
-# A second round on fresh extraction, for what the first round's estimates of its own new nets missed
 $(BUILD)/5_4_eco_slow.spef $(BUILD)/5_4_eco_fast.spef &: flow/extract.tcl $(SETUP) $(BUILD)/5_4_eco.odb
 	STAGE=5_4_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/5_4_extract.log
 
-$(BUILD)/5_5_eco.odb: flow/eco.tcl flow/clock_split.tcl flow/clock_balance.tcl $(SETUP) $(BUILD)/5_4_eco_slow.spef
-	ECO_FROM=5_4_eco ECO_TO=5_5_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_5_eco.log
+# Metal fill on the first round's routes, so that the last two rounds repair with the fill in their extraction
+$(BUILD)/5_5_fill.odb: flow/5_5_fill.tcl flow/fill.tcl $(SETUP) $(BUILD)/5_4_eco_slow.spef
+	$(OPENROAD) flow/5_5_fill.tcl 2>&1 | tee $(BUILD)/logs/5_5_fill.log
 
-# A third round for the last nets over a limit
-$(BUILD)/5_5_eco_slow.spef $(BUILD)/5_5_eco_fast.spef &: flow/extract.tcl $(SETUP) $(BUILD)/5_5_eco.odb
-	STAGE=5_5_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/5_5_extract.log
+$(BUILD)/5_5_fill_slow.spef $(BUILD)/5_5_fill_fast.spef &: flow/extract.tcl $(SETUP) $(BUILD)/5_5_fill.odb
+	STAGE=5_5_fill $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/5_5_extract.log
 
-$(BUILD)/5_6_eco.odb: flow/eco.tcl flow/clock_split.tcl flow/clock_balance.tcl $(SETUP) $(BUILD)/5_5_eco_slow.spef
-	ECO_FROM=5_5_eco ECO_TO=5_6_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_6_eco.log
+$(BUILD)/5_6_eco.odb: flow/eco.tcl flow/fill.tcl flow/clock_split.tcl flow/clock_balance.tcl $(SETUP) \
+		$(BUILD)/5_5_fill_slow.spef
+	ECO_FROM=5_5_fill ECO_TO=5_6_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_6_eco.log
 
-$(BUILD)/6_final.odb: flow/6_1_final.tcl $(SETUP) $(BUILD)/5_6_eco.odb
+# A last round on fresh extraction, for what the previous round's estimates of its own new nets missed
+$(BUILD)/5_6_eco_slow.spef $(BUILD)/5_6_eco_fast.spef &: flow/extract.tcl $(SETUP) $(BUILD)/5_6_eco.odb
+	STAGE=5_6_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/5_6_extract.log
+
+$(BUILD)/5_7_eco.odb: flow/eco.tcl flow/fill.tcl flow/clock_split.tcl flow/clock_balance.tcl $(SETUP) \
+		$(BUILD)/5_6_eco_slow.spef
+	ECO_FROM=5_6_eco ECO_TO=5_7_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_7_eco.log
+
+$(BUILD)/6_final.odb: flow/6_1_final.tcl $(SETUP) $(BUILD)/5_7_eco.odb
 	$(OPENROAD) flow/6_1_final.tcl 2>&1 | tee $(BUILD)/logs/6_1_final.log
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 	test -s $@
 
-$(BUILD)/6_final.gds: flow/6_2_gds.py $(BUILD)/6_final.def
+$(BUILD)/6_2_gds.gds: flow/6_2_gds.py $(BUILD)/6_final.def
 	klayout -b -r flow/6_2_gds.py -rd def_file=$(BUILD)/6_final.def -rd out_file=$@ 2>&1 | tee $(BUILD)/logs/6_2_gds.log
+	test -s $@
+
+# Activ fill, which the technology LEF cannot describe, is added to the streamed layout.
+$(BUILD)/6_final.gds: flow/6_3_fill.py $(BUILD)/6_2_gds.gds
+	klayout -b -r flow/6_3_fill.py -rd in_file=$(BUILD)/6_2_gds.gds -rd out_file=$@ 2>&1 | tee $(BUILD)/logs/6_3_fill.log
 	test -s $@
 
 # Scan shift through every chain of the final netlist
@@ -208,47 +244,49 @@ check-ports: $(BUILD)/6_final.odb scripts/port_slack.tcl
 	done; \
 	exit $$status
 
-backend: gds check-scan clock-skew check-window check-ports
+backend: gds check-scan clock-skew check-window check-ports check-fill
 
-# The kit's density rules on the final GDS, which the sign-off DRC leaves out. The GDS holds no metal or Activ fill,
-# so the minimum densities are not met (doc/integration.rst, What was not checked); the target reports the figures
-# and fails with the deck.
+# The kit's density deck on the final GDS, which the sign-off DRC leaves out, judged for the block's own layers
+# (scripts/check_density.py)
 DENSITY_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 DENSITY_GDS ?= $(BUILD)/6_final.gds
 DENSITY_DIR ?= $(BUILD)/density
-.PHONY: density fill-trial
-density: $(DENSITY_GDS)
+.PHONY: density
+density: $(DENSITY_GDS) scripts/check_density.py
 	rm -rf $(DENSITY_DIR)
 	$(PYTHON_EXE) $(DENSITY_RUNNER) --path=$(abspath $<) --topcell=orangite_mud --density_only --density_thr=4 \
 		--run_dir=$(abspath $(DENSITY_DIR)) 2>&1 | tee $(DENSITY_DIR).log
+	$(PYTHON) scripts/check_density.py $(DENSITY_DIR) 2>&1 | tee $(BUILD)/logs/check_density.log
 
-# Metal fill tried on the final database outside the flow (scripts/fill_trial.tcl): the fill's shapes, the slack
-# at slow with the fill tied to VSS as a bound on its cost, and the density deck on the filled GDS
-FILL_DIR := $(BUILD)/fill_trial
-fill-trial: $(BUILD)/6_final.odb scripts/fill_trial.tcl flow/6_2_gds.py
-	mkdir -p $(FILL_DIR)
-	DATABASE=$< FILL_DIR=$(FILL_DIR) $(OPENROAD) scripts/fill_trial.tcl 2>&1 | tee $(BUILD)/logs/fill_trial.log
-	klayout -b -r flow/6_2_gds.py -rd def_file=$(FILL_DIR)/filled.def -rd out_file=$(FILL_DIR)/filled.gds 2>&1 | \
-		tee $(BUILD)/logs/fill_trial_gds.log
-	$(MAKE) --no-print-directory density DENSITY_GDS=$(FILL_DIR)/filled.gds DENSITY_DIR=$(FILL_DIR)/density
+# Slack of the filled block at every corner in both modes, with the fill extracted as metal of VSS, since
+# sign-off's extraction leaves the fill out
+check-fill: $(BUILD)/6_final.odb scripts/fill_timing.tcl
+	status=0; \
+	for run in slow:func typ:func fast:func slow:shift typ:shift fast:shift; do \
+		CORNER=$${run%:*} MODE=$${run#*:} DATABASE=$< $(OPENROAD) scripts/fill_timing.tcl 2>&1 | \
+			tee $(BUILD)/logs/fill_timing_$${run/:/_}.log || status=1; \
+	done; \
+	exit $$status
 
 # Hand-off views from the routed block: GDS, LEF, netlist, SDC, and Liberty and SPEF at each corner. Each timing
-# model is written in a session with only its corner loaded. The LEF, the models and the SDC are also copied to
-# views/, where they are committed and sign-off holds them to this build.
+# model is written in a session with only its corner loaded, and padded to the block's own slack at the budgeted
+# ports (scripts/pad_model.tcl). The LEF, the models and the SDC are also copied to views/, where they are
+# committed and sign-off holds them to this build.
 VIEWS := $(BUILD)/views
 COMMITTED_VIEWS ?= views
 COMMITTED := $(addprefix $(COMMITTED_VIEWS)/,orangite_mud.lef orangite_mud_slow.lib orangite_mud_fast.lib orangite_mud.sdc)
+PADDING := scripts/pad_model.tcl scripts/model_timing.tcl scripts/port_groups.tcl
 .PHONY: views check-views
 views: $(COMMITTED) $(VIEWS)/orangite_mud.gds $(VIEWS)/orangite_mud.v $(VIEWS)/orangite_mud_fast.spef
 
 $(VIEWS)/orangite_mud_slow.lib $(VIEWS)/orangite_mud_slow.spef &: flow/7_views.tcl flow/extraction.tcl \
-		constraints/func.sdc $(BUILD)/6_final.odb
+		constraints/func.sdc $(PADDING) $(BUILD)/6_final.odb
 	mkdir -p $(BUILD)/logs
 	VIEW=slow $(OPENROAD) flow/7_views.tcl 2>&1 | tee $(BUILD)/logs/7_views_slow.log
 	test -s $(VIEWS)/orangite_mud_slow.lib
 
 $(VIEWS)/orangite_mud_fast.lib $(VIEWS)/orangite_mud_fast.spef &: flow/7_views.tcl flow/extraction.tcl \
-		constraints/func.sdc $(BUILD)/6_final.odb
+		constraints/func.sdc $(PADDING) $(BUILD)/6_final.odb
 	mkdir -p $(BUILD)/logs
 	VIEW=fast $(OPENROAD) flow/7_views.tcl 2>&1 | tee $(BUILD)/logs/7_views_fast.log
 	test -s $(VIEWS)/orangite_mud_fast.lib
@@ -266,18 +304,23 @@ $(COMMITTED): $(COMMITTED_VIEWS)/%: $(VIEWS)/%
 	mkdir -p $(COMMITTED_VIEWS)
 	cp $< $@
 
-# The committed views read as the chip reads them, against the integration notes' pin table, the port budgets
-# and the skew script's insertion delay (make clock-skew)
-check-views: $(COMMITTED) doc/integration.rst scripts/check_views.tcl
+# The committed views read as the chip reads them, against the integration notes' pin table, the port budgets,
+# the block's own slack at its ports (make check-ports) and the skew script's insertion delay (make clock-skew)
+check-views: $(COMMITTED) doc/integration.rst scripts/check_views.tcl scripts/model_timing.tcl
 	CHECKED_VIEWS=$(COMMITTED_VIEWS) SKEW_LOGS="$(BUILD)/logs/clock_skew_slow_func.log $(BUILD)/logs/clock_skew_fast_func.log" \
+		PORT_LOGS="$(BUILD)/logs/port_slack_slow.log $(BUILD)/logs/port_slack_fast.log" \
 		$(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(BUILD)/logs/check_views.log
 
-# Full sign-off from a clean checkout: every stage to GDS and the views, then the sign-off command and the own
+# Full sign-off from a clean checkout: every stage to GDS and the views, then the sign-off command beside the own
 # checks, each run whatever the others found, ending on their joint verdict
-.PHONY: signoff
+OWN_CHECKS := check-scan clock-skew check-window check-ports check-fill density check-views four-state check-floorplan
+.PHONY: signoff own-checks
 signoff: gds views
+	$(MAKE) --no-print-directory -k -j 2 signoff-run own-checks
+
+own-checks:
 	status=0; \
-	for check in signoff-run check-scan clock-skew check-window check-ports check-views four-state check-floorplan; do \
+	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status

@@ -1,5 +1,5 @@
 # Fill cells, supplies and the final database, DEF and netlist, then timing on extracted parasitics
-set start $::env(BUILD_DIR)/5_6_eco.odb
+set start $::env(BUILD_DIR)/5_7_eco.odb
 set ::clock_tree_built 1
 source flow/setup.tcl
 

@@ -22,13 +22,15 @@ lefdef.lef_files = [os.path.join(kit, "libs.ref/sg13g2_stdcell/lef/sg13g2_tech.l
                    [os.path.join(kit, f"libs.ref/sg13g2_sram/lef/{macro}.lef") for macro in macros]
 lefdef.read_lef_with_def = False
 
-# Wiring from the DEF, cell outlines emptied for the kit's layouts. The reader puts a DEF's metal fill, which the
-# flow makes none of and make fill-trial does, in a cell of its own, which is kept.
+# Wiring from the DEF, cell outlines emptied for the kit's layouts. The reader puts the DEF's metal fill in a cell
+# of its own, which is kept.
+# KLayout ends with status 0 on sys.exit with a message, so each failure prints and exits with 1.
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
 if top is None:
-    sys.exit(f"gds: the DEF has no cell {top_name}")
+    print(f"gds: ERROR the DEF has no cell {top_name}")
+    sys.exit(1)
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_") and \
             cell.name != f"{top_name}_DEF_FILL":
@@ -64,7 +66,9 @@ check = pya.Layout()
 check.read(out_file)
 tops = [cell.name for cell in check.top_cells()]
 if tops != [top_name]:
-    sys.exit(f"gds: top cells {tops}, expected {top_name} alone")
+    print(f"gds: ERROR top cells {tops}, expected {top_name} alone")
+    os.remove(out_file)
+    sys.exit(1)
 instances = sum(1 for _ in check.top_cell().each_inst())
 box = check.top_cell().dbbox()
 print(f"gds: {out_file} reads back with top cell {top_name}, {check.cells()} cells, {instances} instances, "

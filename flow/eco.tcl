@@ -17,11 +17,12 @@ proc report_electrical {label} {
 }
 
 # Extracted wires
-# They come from a session of their own (flow/extract.tcl), each corner with its own capacitance scale. The
-# repairs below time the nets that they create or change with a wire-load estimate, so the margins cover those,
-# and the final stage's extraction gives the routed figures.
-read_spef -corner slow $build/$::env(ECO_FROM)_slow.spef
-read_spef -corner fast $build/$::env(ECO_FROM)_fast.spef
+# They come from a session of their own (flow/extract.tcl), each corner with its own capacitance scale.
+proc read_extraction {} {
+    read_spef -corner slow $::build/$::env(ECO_FROM)_slow.spef
+    read_spef -corner fast $::build/$::env(ECO_FROM)_fast.spef
+}
+read_extraction
 report_slack "routed, extracted"
 report_electrical "routed, extracted"
 
@@ -106,7 +107,7 @@ set fanout_report [sta::redirect_string_end]
 set skew [clock_gate_skew]
 puts [format "Clock gates: skew %.3f ns at the slow corner" $skew]
 if {$split == 0 && $skew <= $::skew_trigger && [llength $bare] == 0 && $macro_buffers == 0 &&
-    [sta::worst_slack -scene slow -max] >= 0.0 &&
+    [sta::worst_slack -scene slow -max] >= 0.10 &&
     [sta::worst_slack -scene slow -min] >= 0.0 && [sta::worst_slack -scene fast -min] >= 0.0 &&
     [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
     [regexp -all {VIOLATED} $fanout_report] == 0} {
@@ -121,6 +122,13 @@ if {$split == 0 && $skew <= $::skew_trigger && [llength $bare] == 0 && $macro_bu
     save_stage $::env(ECO_TO)
     exit
 }
+
+# Estimates for new nets
+# The nets that the repairs below create are timed by the placement estimate with the fitted wire RC. It is set
+# up ahead of a second reading of the SPEF, which annotates every routed net again, and after the buffers
+# above, since insert_buffer stops with EST-0104 once the estimate and the SPEF are both in place.
+estimate_parasitics -placement
+read_extraction
 
 # Electrical limits
 # repair_design times the nets that it looks at with its own estimate, so it leaves some that the extracted
@@ -155,10 +163,13 @@ puts "Electrical: [dict size $drivers] drivers still over a limit, $upsized give
 report_electrical "after repair_design"
 
 # Setup
-# Sizing and swapping go first, and buffers only where those do not reach. No buffer is removed, so that the
-# port buffers stay.
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 65 -skip_buffering -skip_buffer_removal
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_utilization 65 -skip_buffer_removal
+# Sizing goes first, and buffers only where it does not reach. No buffer is removed, so that the port buffers
+# stay. The margin is the 0.10 ns that the filled block must keep at the slow corner, and 0.03 ns for the
+# estimates of the new nets. Pins are not swapped: a swapped net is timed by its estimate, which read 0.17 ns
+# of gain on a lane's adder tree in a trial on run r5's filled block where its extraction found none.
+repair_timing -setup -setup_margin 0.13 -repair_tns 100 -max_utilization 65 -skip_buffering -skip_buffer_removal \
+    -skip_pin_swap
+repair_timing -setup -setup_margin 0.13 -repair_tns 100 -max_utilization 65 -skip_buffer_removal -skip_pin_swap
 report_slack "after setup repair"
 
 # Clock gates' subtrees
@@ -201,6 +212,17 @@ global_connect
 global_route -end_incremental
 puts "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 
+# Fill
+# The router does not see the fill, so a filled block loses it before the changed nets are routed and is filled
+# again afterwards. The fill only changes where the routes did.
+set filled [expr {[llength [$block getFills]] > 0}]
+if {$filled} {
+    source flow/fill.tcl
+    foreach fill [$block getFills] {
+        odb::dbFill_destroy $fill
+    }
+}
+
 # Detailed routing, then antennas as in the antenna stage
 detailed_route -output_drc $build/reports/$::env(ECO_TO)_route_drc.rpt -verbose 1
 set round 0
@@ -213,6 +235,10 @@ if {[check_antennas]} {
     error "ECO: antenna violations left after $round rounds"
 }
 global_connect
+if {$filled} {
+    write_fill_rules $build/$::env(ECO_TO)_fill_rules.json
+    make_fill $build/$::env(ECO_TO)_fill_rules.json
+}
 
 check_routing
 check_macros

@@ -20,10 +20,25 @@ proc use_kit_cut_resistance {} {
 }
 
 # Extracts the routed block and writes STEM.spef and the corner copies STEM_slow.spef and STEM_fast.spef.
+# OpenRCX ignores the block's fill and has no model of floating metal, so the fill is extracted as metal of VSS
+# meanwhile. Grounded fill loads a wire more than floating fill does, so the timing is a bound.
 set ::corner_scale {slow 1.12 fast 0.88}
 proc extract_corners {stem} {
     use_kit_cut_resistance
+    set block [ord::get_db_block]
+    set fills [$block getFills]
+    if {[llength $fills]} {
+        set bound [odb::dbSWire_create [$block findNet VSS] ROUTED]
+        foreach fill $fills {
+            set box [$fill getRect]
+            odb::dbSBox_create $bound [$fill getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+        }
+    }
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    if {[llength $fills]} {
+        odb::dbSWire_destroy $bound
+        puts "Extraction: [llength $fills] fill shapes extracted as VSS"
+    }
     write_spef $stem.spef
     dict for {corner scale} $::corner_scale {
         exec sed -e "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $stem.spef > ${stem}_$corner.spef

@@ -1,22 +1,38 @@
-# Layout picture of one stage (PICTURE_STAGE), without the power grid
+# Layout picture of one stage (PICTURE_STAGE), without the power grid, of the whole die or of PICTURE_AREA
+# (x0 y0 x1 y1 in um), and with the metal fill only where PICTURE_FILL is 1
 set stage $::env(PICTURE_STAGE)
+set picture [expr {[info exists ::env(PICTURE_NAME)] ? $::env(PICTURE_NAME) : $stage}]
+set show_fill [expr {[info exists ::env(PICTURE_FILL)] && $::env(PICTURE_FILL)}]
 read_db $::env(BUILD_DIR)/$stage.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set micron [$block getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]]
+if {[info exists ::env(PICTURE_AREA)]} {
+    set area $::env(PICTURE_AREA)
+}
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Shape Types/Fills" visible $show_fill
 if {$stage eq "6_final"} {
     foreach layer {Metal4 Metal5} {
         gui::set_display_controls "Layers/$layer" visible true
     }
     gui::set_display_controls "Instances/Physical/*" visible false
 }
-gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/*" visible [expr {!$show_fill}]
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+
+# A picture of the fill shows the metal layers alone.
+if {$show_fill} {
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
+    save_image -area $area -width 1400 $::env(BUILD_DIR)/reports/$picture.png
+    exit
+}
 
 # Units by highlight colour
 # Flat synthesis names only the registers and macros after their unit, so those carry the colour: lanes green,
@@ -33,5 +49,5 @@ foreach inst [$block getInsts] {
 }
 
 # Cells under a pixel are not drawn, so the picture needs about 1,400 pixels across the strip.
-save_image -area $area -width 1400 $::env(BUILD_DIR)/reports/$stage.png
+save_image -area $area -width 1400 $::env(BUILD_DIR)/reports/$picture.png
 exit
