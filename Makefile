@@ -254,8 +254,10 @@ DENSITY_DIR ?= $(BUILD)/density
 .PHONY: density
 density: $(DENSITY_GDS) scripts/check_density.py
 	rm -rf $(DENSITY_DIR)
+	# The deck's runner fails on any marker, TopMetal2's global minimum among them, so its verdict is the
+	# script's below, which fails unless the deck finished.
 	$(PYTHON_EXE) $(DENSITY_RUNNER) --path=$(abspath $<) --topcell=orangite_mud --density_only --density_thr=4 \
-		--run_dir=$(abspath $(DENSITY_DIR)) 2>&1 | tee $(DENSITY_DIR).log
+		--run_dir=$(abspath $(DENSITY_DIR)) 2>&1 | tee $(DENSITY_DIR).log || true
 	$(PYTHON) scripts/check_density.py $(DENSITY_DIR) 2>&1 | tee $(BUILD)/logs/check_density.log
 
 # Slack of the filled block at every corner in both modes, with the fill extracted as metal of VSS, since

@@ -1,9 +1,8 @@
 """Verdict on the kit's density deck for the layers that the block owns.
 
-Reads the deck's marker database and log from a run folder (make density). Every window rule, maximum and slit
-rule of Activ, GatPoly, Metal1 to Metal5 and TopMetal1 must pass. A global minimum may stay short only on the
-layers listed in SHORT_MINIMA, whose figure the chip's fill completes (Orangite-MUD integration notes, Fill);
-any other short minimum fails. TopMetal2 and the LBE rule belong to the chip and are printed, not judged.
+Reads the deck's marker database and log from a run folder (make density). Every global minimum, window rule,
+maximum and slit rule of Activ, GatPoly, Metal1 to Metal5 and TopMetal1 must pass. TopMetal2 and the LBE rule
+belong to the chip and are printed, not judged.
 """
 import glob
 import re
@@ -18,13 +17,6 @@ MINIMA = {"AFil.g": "Activ", "GFil.g": "GatPoly", "M1.j": "Metal1", "M2.j": "Met
 JUDGED = re.compile(r"^(AFil\.g[123]|GFil\.\w+|M[1-5]\.k|M[1-5]Fil\.[hk]|TM1\.d|TM1Fil\.\w+|Slt\.i_(M[1-5]|TM1))$")
 CHIP = re.compile(r"^(TM2\.[cd]|TM2Fil\.\w+|LBE\.\w+|Slt\.i_TM2)$")
 
-# Layers whose global minimum the block alone cannot reach (integration notes, Fill)
-SHORT_MINIMA = {
-    "Metal1": "standard cells' own Metal1 leaves no room for fill inside the rows",
-    "Metal2": "the fill keeps its distance to the dense signal routing of the lanes",
-}
-
-
 def main(run_dir):
     databases = glob.glob(f"{run_dir}/*_density.lyrdb")
     logs = glob.glob(f"{run_dir}/*_density.log")
@@ -32,6 +24,11 @@ def main(run_dir):
         print(f"check_density: FAIL, no single marker database and log in {run_dir}")
         return 1
 
+    with open(logs[0]) as handle:
+        text = handle.read()
+    if "KLayout DRC run for density table completed" not in text:
+        print(f"check_density: FAIL, the deck did not finish ({logs[0]})")
+        return 1
     figures = {}
     with open(logs[0]) as handle:
         for line in handle:
@@ -53,11 +50,8 @@ def main(run_dir):
     for name, count in sorted(markers.items()):
         if name in MINIMA:
             layer = MINIMA[name]
-            if layer in SHORT_MINIMA:
-                print(f"check_density: {name} short, {layer} {figures[layer]:.2f}% ({SHORT_MINIMA[layer]})")
-            else:
-                print(f"check_density: FAIL, {name}, {layer} {figures[layer]:.2f}% under its global minimum")
-                failures += 1
+            print(f"check_density: FAIL, {name}, {layer} {figures[layer]:.2f}% under its global minimum")
+            failures += 1
         elif JUDGED.match(name):
             print(f"check_density: FAIL, {name}: {count} markers")
             failures += 1
@@ -71,7 +65,7 @@ def main(run_dir):
     if failures:
         print(f"check_density: FAIL, {failures} rules")
         return 1
-    print("check_density: PASS, no window, maximum or slit rule broken on the block's layers")
+    print("check_density: PASS, every global minimum, window, maximum and slit rule met on the block's layers")
     return 0
 
 
