@@ -6,9 +6,11 @@ strip between the receive front end to the south and the modem controller to the
 what the chip's floorplan, clock tree, power grid and timing need from the block, and how the hand-off views
 were made and tried.
 
-Release 1.0 is commit e060eab, built by run r5 from a clean checkout. Figures come from run r4, whose
-netlists, GDS, views and sign-off figures r5 repeats exactly, so the committed views are r5's as well. The one
-marked (r2) comes from run r2, the earlier 8-lane build, and was not repeated since.
+These notes follow main, whose block is that of release 1.0 closed with its fill. Its figures come from run
+r6, the first whole flow of it, which has not yet been signed off, and the committed views are r6's. Release
+1.0 is commit e060eab, built by run r5 without fill, and its own notes and views are those of that commit.
+The figures marked (r5) come from run r5 and were not repeated on r6, and the one marked (r2) comes from run
+r2, the earlier 8-lane build.
 
 Outline and pins
 ----------------
@@ -51,23 +53,23 @@ no further. The insertion delay from the pin to the registers and SRAM clock pin
 ========  ======  ========================  =================================================
 clock     corner  timing models             skew script (make clock-skew)
 ========  ======  ========================  =================================================
-``clk``   slow    2.444 to 2.946 ns         2.836 to 3.298 ns, mean 2.979 ns
-``clk``   fast    1.102 to 1.385 ns         1.262 to 1.516 ns, mean 1.333 ns
-``pclk``  slow    0.661 to 0.765 ns         not measured
-``pclk``  fast    0.311 to 0.352 ns         not measured
+``clk``   slow    2.330 to 2.754 ns         2.949 to 3.336 ns, mean 3.117 ns
+``clk``   fast    1.086 to 1.288 ns         1.301 to 1.470 ns, mean 1.365 ns
+``pclk``  slow    0.668 to 0.768 ns         not measured
+``pclk``  fast    0.305 to 0.356 ns         not measured
 ========  ======  ========================  =================================================
 
 The models carry the delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at the clock pin,
 without derates and for an ideal edge at the pin. The skew script drives the pin from a ``sg13g2_buf_4``, as
-the block's constraints do, and applies the 5% late derate to every sink. That driver adds 0.12 ns at slow
+the block's constraints do, and applies the 5% late derate to every sink. That driver adds 0.35 ns at slow
 into the pin, and its slower edge makes the first clock buffer about 0.06 ns slower still,
 which the models cannot show.
 
 The port budgets below count from the mean arrival of the clock at the block's registers, not from the pin.
 The chip's tree must therefore reach the block's ``clk`` pin earlier than the registers of the front end and
 the modem controller that exchange the sample stream and the soft symbols with the block, by the block's own
-insertion delay. That lead is 2.82 ns at slow and 1.29 ns at fast, as the views check places the neighbours. For
-``pclk`` the lead over the APB master's registers is 0.84 ns at slow and 0.38 ns at fast. The block's
+insertion delay. That lead is 2.89 ns at slow and 1.31 ns at fast, as the views check places the neighbours. For
+``pclk`` the lead over the APB master's registers is 0.87 ns at slow and 0.39 ns at fast. The block's
 delay falls by about 1.5 ns from slow to fast, so the chip's extra delay to the neighbours must be made of
 buffers that scale with the corner as the block's do, not of wire alone. Whatever skew the chip's tree
 leaves between the block's pin and those neighbours counts against the budgets.
@@ -126,7 +128,7 @@ crossings, needs the drop rechecked.
 
 The static drop is limited to 3% of the supply per rail over the chip and the block together, since their
 drops add. Inside the block, with the bench's workload activity at the typical corner (79.9 mW), it is
-0.063% on ``VDD`` (0.76 mV) and 0.061% on ``VSS`` (0.73 mV). The block thus takes under a fortieth of the
+0.063% on ``VDD`` (0.76 mV) and 0.061% on ``VSS`` (0.73 mV) (r5). The block thus takes under a fortieth of the
 limit, and the chip's grid from the pads to the crossings may drop the remaining 2.94%.
 
 The chip's TopMetal2 straps over the block must keep the kit's rule TM2.bR (IHP SG13G2 layout rules, section
@@ -135,6 +137,75 @@ run side by side for more than 50 um. The straps cross the whole block, over 3.6
 than 5 um needs 5 um to its neighbours, in the chip's rings too. Narrower lines need the 2.0 um of TM2.b. The
 kit's KLayout deck checks TM2.bR only with its recommended rules enabled. The block draws nothing on
 TopMetal2, so the rule binds only the chip's own shapes.
+
+Fill
+----
+
+The block is filled inside its outline on the layers that it owns: Activ, Metal1 to Metal5 and TopMetal1.
+It draws nothing on TopMetal2 and puts no fill over the SRAMs, whose layouts hold their own metal. The chip
+fills TopMetal2 over the block and every layer around it, and must add no fill inside the block's outline on
+the block's layers, where the abstract's obstructions already cover the core.
+
+The metal fill is made in the flow by OpenROAD's ``density_fill`` (flow/fill.tcl) after the first repair round
+on the routed block, and made again after each later round, so it moves only where that round rerouted
+nets. It is written into the database as fill and streamed into the GDS on the kit's filler datatype 22, in
+its own cell under the top cell. The Activ fill is added to the GDS by the GDS stage (flow/6_3_fill.py).
+
+=========  ==============  =============  ================  ============================================
+layer      shape sides     between fill   to other shapes   rules (IHP SG13G2 layout rules)
+=========  ==============  =============  ================  ============================================
+Metal1     1 to 5 um       0.42 um        0.5 um            5.18 Metal(n):filler, MFil.a1 to MFil.c
+Metal2     1 to 5 um       0.42 um        0.5 um            5.18 Metal(n):filler
+Metal3     1 to 5 um       0.6 um         0.8 um            5.18 Metal(n):filler
+Metal4     1 to 5 um       0.6 um         0.8 um            5.18 Metal(n):filler
+Metal5     1 to 5 um       0.6 um         0.8 um            5.18 Metal(n):filler
+TopMetal1  5 to 10 um      3 um           3 um              5.23 TopMetal1:filler, TM1Fil.a to TM1Fil.c
+=========  ==============  =============  ================  ============================================
+
+The standard cells' filler cells carry Activ and gate poly of their own, so the rows need no Activ fill. The
+GDS stage fills the margins and the strips around the SRAMs with Activ squares of 4.8 um on a 5.6 um pitch,
+then 2 um on 2.8 um, then 1 um on 1.6 um (section 5.6 Activ:filler), on datatype 22 in a cell of their own.
+Each placed cell keeps out its outline and its Activ, gate poly, contacts and wells, widened by the AFil
+distances, and the fill stays 1.5 um inside the die's edge. Gate poly is at 23.6% without fill, over its 15%
+minimum, and gets none.
+
+Fill near a wire adds to its capacitance, and most where the slack is small. The upper levels of the clock
+tree (every clock net whose loads are clock buffers or gates) and the nets of every setup path with less than
+0.5 ns of slack at the slow corner therefore keep 2 um of room on their own layer and 1 um over and under
+them on the next layers.
+
+The kit's density deck (``make density``) on r6's GDS reads these figures over the die (3.77 mm2). No 800 um
+window falls under its minimum or over its maximum on any of these layers, and no slit rule is broken
+(scripts/check_density.py, which fails on any of them and on any global minimum of these layers).
+
+=========  ==========  =======  =======  =======================================================
+layer      density     minimum  maximum  fill in r6
+=========  ==========  =======  =======  =======================================================
+Activ      36.41%      35%      55%      15,699 squares, 163,917 um2
+GatPoly    23.61%      15%               none
+Metal1     42.26%      35%      60%      162,491 shapes
+Metal2     39.62%      35%      60%      214,508 shapes
+Metal3     36.08%      35%      60%      119,566 shapes
+Metal4     47.66%      35%      60%      158,206 shapes
+Metal5     48.68%      35%      60%      212,757 shapes
+TopMetal1  50.07%      25%      70%      15,033 shapes
+TopMetal2  0%          25%      70%      none, the chip's layer
+=========  ==========  =======  =======  =======================================================
+
+Inside the SRAMs' outlines the density is the macros' own (on r5's routes with fill, Metal1 38.5%, Metal2
+37.8%, Metal3 41.1%, Metal4 47.7% and Metal5 53.0% of their area, by a count of the GDS outside the deck). The
+chip's fill must bring TopMetal2 to its minimum over the whole chip, the block's area included, and fill every
+layer around the block so that the 800 um windows that straddle its edge keep 25% on Activ and on Metal1 to
+Metal5. The block's Activ fill stays 1.5 um inside its outline, but its metal fill keeps no distance to the
+outline, so the chip's shapes and fill next to the block must keep the filler spacing of each layer (0.42 um
+on Metal1 to Metal5, 3 um on TopMetal1) from the block's edge. The deck does not check TopMetal1 by windows.
+
+OpenRCX, which both the flow and sign-off extract with, leaves a database's fill out and has no model of
+floating metal. The flow therefore extracts the fill as metal of ``VSS``, which loads each wire at least as
+much as the floating fill does, and closes the block on that bound. Sign-off's own timing is that of the block
+without fill. ``make check-fill`` (scripts/fill_timing.tcl) times the filled block with the bound at every
+corner in both modes and holds it to sign-off's targets. The hand-off SPEF and the timing models are made
+with the bound as well.
 
 Port budgets
 ------------
@@ -182,15 +253,57 @@ orangite_mud.sdc             yes        ``write_sdc`` of constraints/func.sdc as
                                         the slow corner, with the budgets resolved against the mean
                                         clock arrival
 orangite_mud_slow.lib        yes        ``write_timing_model`` in a session with only the slow
-                                        corner's libraries, constraints read without driving cells
+                                        corner's libraries, constraints read without driving cells,
+                                        then padded to the block's own slack at the budgeted ports
+                                        (scripts/pad_model.tcl, below)
 orangite_mud_fast.lib        yes        as the slow one, at the fast corner
 ===========================  =========  ==============================================================
 
 The models and the SDC are written from the libraries that sign-off reads: the kit's standard-cell Liberty,
 revision 0.1.4, and the kit's SRAM views (characterized at -55 C for the fast corner). The SDC names
 registers inside the block as the references of its budgets, so it records the budgets and serves the
-block's own timing, and the chip times the block through the models. The views in the repository were built
-from run r4's routed database.
+block's own timing, and the chip times the block through the models. The abstract and the SDC in the
+repository were built from run r4's routed database, and the padded models from run r5's, which is the same
+layout.
+
+Timing models
+~~~~~~~~~~~~~
+
+``write_timing_model`` times the block without its 5% derates and leaves out the clock-gating checks, so its
+arcs alone show the chip more slack at the inputs than the block has. At the slow corner the sample inputs,
+for example, would keep 0.832 ns of setup slack against the block's own 0.583 ns, because the block's worst
+path from them ends at a clock gate's enable. ``make views`` therefore pads each model in its own corner's
+session, in three steps:
+
+#. The block is timed again as ``make check-ports`` times it, with constraints/func.sdc, its derates and
+   the neighbours' driving cells, at each edge of every budgeted port. Outputs are timed at each load of the
+   model's tables and at the budget's own 10 fF.
+#. A second session reads that corner's model alone and times it as ``make check-views`` does
+   (scripts/model_timing.tcl), at the same ports, edges and loads.
+#. Where the model shows more slack than the block, its setup or hold constraint is raised by the
+   difference, rounded up to the Liberty's 10 fs step. An output that needs padding gets two
+   clock-to-output arcs: the late one raised for setup and the early one lowered for hold, since the
+   derates widen the block's spread between its latest and earliest output. A timer takes the later of the
+   two for setup and the earlier for hold.
+
+An arc is never made faster than ``write_timing_model`` wrote it. At every edge of every budgeted port, and
+at each load that was timed, the padded model then shows at most the block's own slack. The unpadded model,
+the block's figures and the constraints used are kept in build/orangite_mud/model_padding_slow/ and
+model_padding_fast/. No figure of the padding is typed in, so the models follow the block when it is
+extracted again (with its metal fill, for example).
+
+The chip should note four points:
+
+* OpenSTA merges two timing groups that differ in their tables alone, so each early arc carries
+  ``sdf_cond : "1'b1"``, a condition that always holds. A timer that merges parallel arcs in some other way
+  must be checked on one output, ``apb_ready`` for example, before the models are used for hold.
+* The arcs already hold the block's derates. A chip that derates the block's instance as well counts them
+  twice, which errs on the safe side.
+* The input constraints are scalar and hold for the SDC view's ``sg13g2_buf_4`` driver. A weaker driver
+  gives a slower edge into the block's first cell, which the models do not show.
+* An output is padded exactly at its table's loads and at 10 fF, and in between the padding is
+  interpolated. The scan and reset ports carry ``write_timing_model``'s arcs unchanged, since the models
+  cover the functional mode only and those ports have no budget for the chip.
 
 Views tried as the chip uses them
 ---------------------------------
@@ -200,15 +313,37 @@ instance of the block, and places it at the origin of a die of the block's size.
 table above, the supply pins to TopMetal1 alone, and the abstract to nothing on TopMetal2. It then times the
 sample, symbol and APB ports through each model against the SDC view's budgets, with propagated clocks
 driven as the SDC view drives them and the neighbours' registers clocked later by the middle of the model's
-insertion delay. Last, it compares that delay with the skew script's output, to 0.1 ns for the figures and
-to 0.02 ns for their spread. It fails on any mismatch. On run r3's views, with the die figures of an earlier version of these notes, it
+insertion delay. Each group's worst setup and hold slack is compared with the block's own from
+``make check-ports`` (build/orangite_mud/logs/port_slack_slow.log and port_slack_fast.log), at the 1 ps to
+which that script prints them, and the check fails where a model shows more. Last, it compares the
+insertion delay with the skew script's output, to 0.1 ns for the figures and to 0.02 ns for their spread. It
+fails on any mismatch. On run r3's views, with the die figures of an earlier version of these notes, it
 failed once:
 
 ::
 
   check_views: FAIL the abstract is 3600.48 x 1047.06 um, against the notes' 3627.84 x 1058.40 um
 
-With the notes brought up to date it reads, on r4's views:
+With ``smp_valid`` moved to x = 900 um in a copy of r4's abstract, it fails on the pins:
+
+::
+
+  check_views: FAIL pin smp_valid is on the south edge, Metal2, at x = 900.12 um, against south, Metal2, x 10 to 700 um
+  check_views: FAIL the south edge's pin order departs from the table at position 1: smp_first where the table has smp_valid
+  check_views: FAIL, 2 mismatches
+
+On r5's views with the models as ``write_timing_model`` wrote them, without padding, it fails on the slack at
+both corners, 14 times in all, for example:
+
+::
+
+  check_views: FAIL slow sample_inputs: the model's setup slack 0.832 ns exceeds the block's own 0.583 ns at u_block/smp_valid
+  check_views: FAIL slow sample_inputs: the model's hold slack 0.795 ns exceeds the block's own 0.508 ns at u_block/smp_data[20]
+  check_views: FAIL slow apb_outputs: the model's hold slack 0.463 ns exceeds the block's own 0.455 ns at apb_rdata[22]
+  check_views: FAIL fast sample_inputs: the model's hold slack 0.280 ns exceeds the block's own 0.129 ns at u_block/smp_data[20]
+  check_views: FAIL, 14 mismatches
+
+With the padded models of run r6, the filled block, it reads:
 
 ::
 
@@ -222,104 +357,101 @@ With the notes brought up to date it reads, on r4's views:
   check_views: TopMetal2: no shape; the abstract draws on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
   check_views: slow model: setup and hold arcs at every budgeted input, a clock-to-output arc at every budgeted output
   check_views: fast model: setup and hold arcs at every budgeted input, a clock-to-output arc at every budgeted output
-  check_views: slow clk  at the pin after 0.122 ns, in the block 2.444 to 2.946 ns more, neighbours at 2.817 ns
-  check_views: slow pclk at the pin after 0.129 ns, in the block 0.661 to 0.765 ns more, neighbours at 0.842 ns
-  check_views: slow sample_inputs   50 ports, setup slack 0.832 ns, hold slack 0.795 ns
-  check_views: slow sample_ready     1 ports, setup slack 2.943 ns, hold slack 1.488 ns
-  check_views: slow symbol_outputs  17 ports, setup slack 3.691 ns, hold slack 0.382 ns
-  check_views: slow symbol_ready     1 ports, setup slack 3.017 ns, hold slack 0.820 ns
-  check_views: slow apb_inputs      47 ports, setup slack 7.413 ns, hold slack 0.791 ns
-  check_views: slow apb_outputs     35 ports, setup slack 8.543 ns, hold slack 0.463 ns
-  check_views: slow clk insertion delay with the driver and derates: models 2.437 to 3.221 ns, skew script 2.503 to 3.298 ns
-  check_views: fast clk  at the pin after 0.044 ns, in the block 1.102 to 1.385 ns more, neighbours at 1.287 ns
-  check_views: fast pclk at the pin after 0.050 ns, in the block 0.311 to 0.352 ns more, neighbours at 0.382 ns
-  check_views: fast sample_inputs   50 ports, setup slack 3.401 ns, hold slack 0.280 ns
-  check_views: fast sample_ready     1 ports, setup slack 4.205 ns, hold slack 0.489 ns
-  check_views: fast symbol_outputs  17 ports, setup slack 4.206 ns, hold slack 0.104 ns
-  check_views: fast symbol_ready     1 ports, setup slack 3.873 ns, hold slack 0.329 ns
-  check_views: fast apb_inputs      47 ports, setup slack 8.626 ns, hold slack 0.263 ns
-  check_views: fast apb_outputs     35 ports, setup slack 9.062 ns, hold slack 0.159 ns
-  check_views: fast clk insertion delay with the driver and derates: models 1.089 to 1.500 ns, skew script 1.102 to 1.516 ns
+  check_views: slow clk  at the pin after 0.349 ns, in the block 2.330 to 2.754 ns more, neighbours at 2.892 ns
+  check_views: slow pclk at the pin after 0.153 ns, in the block 0.668 to 0.768 ns more, neighbours at 0.871 ns
+  check_views: slow sample_inputs   50 ports, setup slack 0.642 ns, hold slack 0.467 ns, block's own 0.642 and 0.467 ns
+  check_views: slow sample_ready     1 ports, setup slack 3.239 ns, hold slack 1.186 ns, block's own 3.288 and 1.284 ns
+  check_views: slow symbol_outputs  17 ports, setup slack 3.508 ns, hold slack 0.483 ns, block's own 3.631 and 0.571 ns
+  check_views: slow symbol_ready     1 ports, setup slack 2.787 ns, hold slack 0.601 ns, block's own 2.787 and 0.601 ns
+  check_views: slow apb_inputs      47 ports, setup slack 7.293 ns, hold slack 0.703 ns, block's own 7.293 and 0.703 ns
+  check_views: slow apb_outputs     35 ports, setup slack 8.582 ns, hold slack 0.438 ns, block's own 8.593 and 0.448 ns
+  check_views: slow clk insertion delay with the driver and derates: models 2.546 to 3.259 ns, skew script 2.604 to 3.336 ns
+  check_views: fast clk  at the pin after 0.121 ns, in the block 1.086 to 1.288 ns more, neighbours at 1.308 ns
+  check_views: fast pclk at the pin after 0.058 ns, in the block 0.305 to 0.356 ns more, neighbours at 0.389 ns
+  check_views: fast sample_inputs   50 ports, setup slack 3.315 ns, hold slack 0.095 ns, block's own 3.315 and 0.095 ns
+  check_views: fast sample_ready     1 ports, setup slack 1.963 ns, hold slack 0.376 ns, block's own 4.358 and 0.422 ns
+  check_views: fast symbol_outputs  17 ports, setup slack 4.128 ns, hold slack 0.156 ns, block's own 4.185 and 0.203 ns
+  check_views: fast symbol_ready     1 ports, setup slack 3.795 ns, hold slack 0.201 ns, block's own 3.795 and 0.201 ns
+  check_views: fast apb_inputs      47 ports, setup slack 8.583 ns, hold slack 0.231 ns, block's own 8.583 and 0.231 ns
+  check_views: fast apb_outputs     35 ports, setup slack 9.077 ns, hold slack 0.148 ns, block's own 9.089 and 0.148 ns
+  check_views: fast clk insertion delay with the driver and derates: models 1.146 to 1.480 ns, skew script 1.135 to 1.470 ns
   check_views: PASS
 
-With ``smp_valid`` moved to x = 900 um in a copy of the abstract, the same check fails:
+The first table gives each group's worst setup and hold slack from run r5's routed block, without metal fill:
+the block's own (``make check-ports``), r5's committed models as ``write_timing_model`` wrote them, and the
+padded models, both timed by ``make check-views``. The second gives r6's filled block and its padded models,
+which are the committed ones.
 
-::
+==================  ======  ===============  ==================  ==================
+ports               corner  block's own      unpadded models     padded models
+==================  ======  ===============  ==================  ==================
+sample inputs       slow    0.583, 0.508 ns  0.832, 0.795 ns     0.583, 0.508 ns
+``sym_ready``       slow    2.852, 0.532 ns  3.017, 0.820 ns     2.852, 0.532 ns
+APB inputs          slow    7.282, 0.708 ns  7.413, 0.791 ns     7.282, 0.708 ns
+``smp_ready``       slow    2.947, 1.592 ns  2.943, 1.488 ns     2.936, 1.488 ns
+symbol outputs      slow    3.755, 0.528 ns  3.691, 0.382 ns     3.691, 0.382 ns
+APB outputs         slow    8.564, 0.455 ns  8.543, 0.463 ns     8.543, 0.455 ns
+sample inputs       fast    3.325, 0.129 ns  3.401, 0.280 ns     3.325, 0.129 ns
+``sym_ready``       fast    3.815, 0.175 ns  3.873, 0.329 ns     3.815, 0.175 ns
+APB inputs          fast    8.576, 0.226 ns  8.626, 0.263 ns     8.576, 0.226 ns
+``smp_ready``       fast    4.207, 0.556 ns  4.205, 0.489 ns     4.203, 0.489 ns
+symbol outputs      fast    4.229, 0.183 ns  4.206, 0.104 ns     4.206, 0.104 ns
+APB outputs         fast    9.078, 0.153 ns  9.062, 0.159 ns     9.062, 0.153 ns
+==================  ======  ===============  ==================  ==================
 
-  check_views: FAIL pin smp_valid is on the south edge, Metal2, at x = 900.12 um, against south, Metal2, x 10 to 700 um
-  check_views: FAIL the south edge's pin order departs from the table at position 1: smp_first where the table has smp_valid
-  check_views: FAIL, 2 mismatches
+==================  ======  ===============  ==================
+ports               corner  r6 block's own   r6 padded models
+==================  ======  ===============  ==================
+sample inputs       slow    0.642, 0.467 ns  0.642, 0.467 ns
+``sym_ready``       slow    2.787, 0.601 ns  2.787, 0.601 ns
+APB inputs          slow    7.293, 0.703 ns  7.293, 0.703 ns
+``smp_ready``       slow    3.288, 1.284 ns  3.239, 1.186 ns
+symbol outputs      slow    3.631, 0.571 ns  3.508, 0.483 ns
+APB outputs         slow    8.593, 0.448 ns  8.582, 0.438 ns
+sample inputs       fast    3.315, 0.095 ns  3.315, 0.095 ns
+``sym_ready``       fast    3.795, 0.201 ns  3.795, 0.201 ns
+APB inputs          fast    8.583, 0.231 ns  8.583, 0.231 ns
+``smp_ready``       fast    4.358, 0.422 ns  1.963, 0.376 ns
+symbol outputs      fast    4.185, 0.203 ns  4.128, 0.156 ns
+APB outputs         fast    9.089, 0.148 ns  9.077, 0.148 ns
+==================  ======  ===============  ==================
 
-The models carry no on-chip variation, and ``write_timing_model`` leaves out clock-gating checks. The block
-timed on its own, with the kit's Liberty, the flow's SPEF at each corner and constraints/func.sdc with its 5%
-derates, one corner a session (scripts/port_slack.tcl, now ``make check-ports``), leaves less slack at the
-inputs than the models do. Worst setup and hold slack of each group on run r4's build (the models' figures
-from the check above):
+On r6 the fast model's ``smp_ready`` shows 2.4 ns less setup slack than the block. The cause was not traced;
+the model errs on the safe side there.
 
-==================  ==================  ==================  ==================  ==================
-ports               block, slow         models, slow        block, fast         models, fast
-==================  ==================  ==================  ==================  ==================
-sample inputs       0.583, 0.508 ns     0.832, 0.795 ns     3.325, 0.129 ns     3.401, 0.280 ns
-``sym_ready``       2.852, 0.532 ns     3.017, 0.820 ns     3.815, 0.175 ns     3.873, 0.329 ns
-APB inputs          7.282, 0.708 ns     7.413, 0.791 ns     8.576, 0.226 ns     8.626, 0.263 ns
-``smp_ready``       2.947, 1.592 ns     2.943, 1.488 ns     4.207, 0.556 ns     4.205, 0.489 ns
-symbol outputs      3.755, 0.528 ns     3.691, 0.382 ns     4.229, 0.183 ns     4.206, 0.104 ns
-APB outputs         8.564, 0.455 ns     8.543, 0.463 ns     9.078, 0.153 ns     9.062, 0.159 ns
-==================  ==================  ==================  ==================  ==================
-
-With the derates taken out of a copy of constraints/func.sdc, the same script gives the block a hold slack at
-the inputs within 0.04 ns of the models' at both corners (at slow 0.828, 0.857 and 0.832 ns for the sample
-inputs, ``sym_ready`` and the APB inputs; at fast 0.271, 0.321 and 0.278 ns), so the models' arcs are the
-block's delays without the derates, and the derates make the difference in hold. The block's worst setup paths from the sample inputs and from the APB inputs end at a
-clock gate's enable (``u_writer.gen_slot[2].u_slot_gate`` at slow, ``u_apb.u_hold_gate``), which the models
-leave out. At the outputs the models show less hold slack than the block, which errs on the safe side.
-
-The chip must therefore hold the neighbours to the budgets, as the block meets them with its derates, and must
-not spend the models' extra slack at the inputs: at fast that is up to 0.15 ns of hold (the sample inputs and
-``sym_ready``), and at slow up to 0.29 ns of hold and 0.25 ns of setup. The script fails where a group misses
-setup or hold; with the sample inputs' maximum delay raised from 3.5 to 4.2 ns in a copy of the constraints,
-it stops at slow with ``port_slack: FAIL, slow sample_inputs: setup slack -0.117 ns``.
+The unpadded models' extra slack at the inputs comes from the derates they leave out and from the clock gates:
+the block's worst setup paths from the sample inputs and from the APB inputs end at a clock gate's enable
+(``u_writer.gen_slot[2].u_slot_gate`` at slow, ``u_apb.u_hold_gate``). With the derates taken out of a copy of
+constraints/func.sdc, the block's hold slack at the inputs came within 0.04 ns of the unpadded models' at both
+corners. At ``apb_rdata[22]`` they also showed 8 ps (slow) and 6 ps (fast) more hold slack than the block. The
+padded models show the block's own slack wherever the unpadded ones showed more. Where the unpadded ones
+showed less, as at the symbol outputs, the padded ones do as well. ``smp_ready`` loses 7 ps of setup slack at
+slow and 2 ps at fast, because its padding at the table's lightest load is interpolated up to the budget's
+10 fF. The chip can therefore spend the models' slack as it stands, provided it holds the neighbours to the
+budgets. ``make check-ports`` fails where a group misses setup or hold. With the sample inputs' maximum delay
+raised from 3.5 to 4.2 ns in a copy of the constraints, it stops at slow with
+``port_slack: FAIL, slow sample_inputs: setup slack -0.117 ns``.
 
 What was not checked
 --------------------
 
 The abstract has no antenna values, so the chip's nets into the block's pins need antenna protection of their
-own. The sign-off DRC leaves density out, and it leaves the SRAMs' insides to the kit. The GDS holds filler cells
-but no metal or Activ fill. The kit's density deck (``make density``), run on r4's GDS in 23 minutes on 4
-threads, passes every maximum and the gate poly minimum (23.59% against 15%), and fails every other minimum:
+own. Sign-off's DRC leaves density out, and it leaves the SRAMs' insides to the kit. Its own density option
+stays off, because the kit's density deck would hold the block to the global TopMetal2 minimum, and TopMetal2
+belongs to the chip. ``make density`` runs that deck instead and judges the block's own layers
+(scripts/check_density.py, above).
 
-=========  ========  =======  ===============================================================
-layer      density   minimum  windows of 800 by 800 um that fail the 25% minimum (MnFil.h)
-=========  ========  =======  ===============================================================
-Activ      32.05%    35%      none
-Metal1     26.55%    35%      6
-Metal2     14.70%    35%      18
-Metal3     17.74%    35%      18
-Metal4     15.51%    35%      18
-Metal5     20.20%    35%      15
-TopMetal1  10.33%    25%      none
-TopMetal2  0%        25%      none
-=========  ========  =======  ===============================================================
-
-The densities are over the die (3.77 mm2). The global minimums count over the whole chip, but the windows of
-800 by 800 um lie inside the block too, so the block's metal needs fill inside its outline on Metal1 to
-Metal3 at least, although the abstract's obstructions cover the core.
-
-``make fill-trial`` (scripts/fill_trial.tcl) tried that on r4's final database, outside the flow: OpenROAD's
-``density_fill`` with shapes of 2 by 5 um on Metal1 to Metal5 and 10 by 5 um on TopMetal1, 1 um from other
-metal (4.9 um on TopMetal1), none over the SRAMs and none on TopMetal2. It placed 204,163 shapes (Metal1 4,349,
-Metal2 30,042, Metal3 36,621, Metal4 60,958, Metal5 49,757, TopMetal1 22,436). On the filled GDS the density deck
-reads Metal1 27.70%, Metal2 22.67%, Metal3 27.45%, Metal4 31.68%, Metal5 33.40% and TopMetal1 40.09%, so
-TopMetal1 meets its minimum, and 6, 18 and 11 windows still fail on Metal1 to Metal3. The flow's extraction does not see
-the fill, so the trial also extracted it tied to VSS, which loads the wires more than floating fill does:
-setup at slow then falls from +0.101 to -0.080 ns, on the same clock-gating check of lane 3's window gate, and
-hold rises from 0.145 to 0.160 ns. Fill over the block may therefore cost up to 0.18 ns of setup at slow,
-more than the block's margin. The chip must not fill over the block without timing the block with that fill,
-and the block itself has to be closed with its fill in a later release. The kit's DRC deck, run by hand on
-the trial's GDS without its extra rules and density (50 minutes on 6 workers), marks nothing on the fill. Its
-only markers are 7,424 Metal1 pin shapes off the 5 nm grid, 6,144 of them inside the 512 by 64 SRAMs'
-layouts; r4's GDS without fill has the same 7,424, and sign-off's DRC does not report them. Where the other
-1,280 lie was not traced.
+The kit's DRC deck, run in full on r5's GDS with the Activ fill (3 h 29 min for its extra rules on one
+thread), marks nothing on the fill and 7,424 off-grid vertices of Metal1 pin shapes (metal1_pin_Offgrid),
+which sign-off's DRC does not report. Every one lies in the kit's SRAM layouts. They come from one shape, the
+0.6 um square ``VDD!`` pin on the Metal1 pin layer (8/2) in the bit-line driver cell
+``RM_IHPSG13_1P_BLDRV``, drawn from x = 0.001 to 0.601 um, so its four corners are 1 nm off the 5 nm grid.
+Each column of a macro has one driver: 256 in each 64-bit macro and 64 in the 256 by 16. The six 512 by 64
+macros give 6,144 markers, the 64 by 64 gives 1,024 (at y = 1,004.96 and 1,005.56 um in the block, for example
+at x = 1,019.96 um) and the 256 by 16 gives 256 (at y = 95.92 and 96.52 um). The kit's own GDS files of the
+three macros, read alone, give the same counts, and the standard cells, the DEF pins, the routing and the
+fill give none. Each pin square lies on drawn Metal1 (8/0), which is on the grid, so the masks are not
+affected. The macros are used as the kit delivers them.
 
 No typical-corner model is delivered, and the SPEF files scale one nominal extraction rather than extract at
 RC corners. The views were read by OpenROAD only, and the skew script does

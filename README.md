@@ -9,14 +9,20 @@ its own 50 MHz clock.
 
 ![Routed block, 3,600 x 1,047 um](doc/images/routed.png)
 
-The picture is the routed block of run `r4` (make picture), with Metal4 (yellow-green, north to south) and
-Metal5 (red, along the strip) and without the power grid. The registers and macros are coloured by unit:
-lanes green, window network yellow, combiner cyan, path picker magenta, regenerator red, residual banks and
-sample writer dark green, code store, channel estimates and NCO dark purple, scheduler and APB blue. The
-residual banks' SRAMs lie along the south (even) and north (odd) edges of the east two thirds, with the lanes
-in the channel between them and the window registers along the banks. The west flank holds the control, the
-combiner, the regenerator, the code memory (south) and the channel estimates (north).
+The picture is the routed block of run `r6` (make picture), with Metal4 (yellow-green, north to south) and
+Metal5 (red, along the strip), without the power grid and without the metal fill. The registers and macros
+are coloured by unit: lanes green, window network yellow, combiner cyan, path picker magenta, regenerator
+red, residual banks and sample writer dark green, code store, channel estimates and NCO dark purple,
+scheduler and APB blue. The residual banks' SRAMs lie along the south (even) and north (odd) edges of the
+east two thirds, with the lanes in the channel between them and the window registers along the banks. The
+west flank holds the control, the combiner, the regenerator, the code memory (south) and the channel
+estimates (north). doc/images/fill.png shows 100 by 50 um of the lanes with the fill on Metal2 to Metal5.
 doc/images/placed.png shows the same run's placement in the same colours.
+
+| release | commit | run | what it is |
+|---|---|---|---|
+| 1.0 | e060eab | `r5` | signed off: SIGNOFF PASS and every own check, from a clean checkout |
+| 1.1 | not yet | `r6`, flow only | the same RTL and outline, filled, closed with the fill in its timing, and timing models padded to the block's own slack |
 
 **Release 1.0, signed off, is commit e060eab.** Run `r5` built it as the release is defined: one `make
 signoff` on 8 threads from a clean checkout of that commit, in an empty build folder, with nothing changed
@@ -26,18 +32,26 @@ make signoff runs passes (scan shift, clock skew and insertion delay in each thi
 corner in both modes, the window group's slack, the views check, the four-state run and the floorplan
 check). `signoff run signoff/orangite_mud.toml --release` on the same build also gives SIGNOFF PASS (30
 checks pass, the record's among them), and `signoff lock` in a working copy of the commit gives LOCK PASS.
-signoff/pending is empty. r5's netlists, GDS, views and record equal those of run `r4`, which first gave
-these figures from a tree that took later scripts during its run (runs/r4_release.rst, runs/r5_release.rst).
-The later commits add checks and trials (`make check-ports`, `make density`, `make fill-trial`), a GDS stage
-that keeps a DEF's fill cell, and documents; they were run on r5's build and are not part of release 1.0.
-The RTL is frozen at 6 lanes, and so is the outline: a die of 3,600.48 by 1,047.06 um (3.77 mm2) around a core of 3,580.32 by 1,024.38 um
-(doc/spec.rst, Floorplan). Every cell is timed with the kit's
-standard-cell Liberty (revision 0.1.4), in the flow, in sign-off and in the hand-off models, which views/
-holds for the chip (doc/integration.rst).
+r5's netlists, GDS, views and record equal those of run `r4` (runs/r4_release.rst, runs/r5_release.rst).
+Release 1.0 is rebuilt with `git checkout e060eab` and `make signoff` in an empty build folder; its own
+README, targets and views are those of that commit. Its block holds no metal or Activ fill.
 
-## Targets and results
+Release 1.1 is under way on main and is not signed off. It keeps release 1.0's RTL and outline, and changes
+the back end: metal fill on Metal1 to Metal5 and TopMetal1 made in the flow after the first repair round and
+mended after each later round, Activ fill in the GDS, estimates before routing fitted to the filled block's
+extraction, repair rounds that time the fill, and hand-off models padded to the block's own slack.
+Run `r6` is the first whole flow of it, and its results stand under Release 1.1 below. The views committed on
+main are r6's.
 
-The run column names run `r5`, commit e060eab, whose figures equal run `r4`'s.
+The RTL is frozen at 6 lanes, and so is the outline: a die of 3,600.48 by 1,047.06 um (3.77 mm2) around a
+core of 3,580.32 by 1,024.38 um (doc/spec.rst, Floorplan). Every cell is timed with the kit's standard-cell
+Liberty (revision 0.1.4), in the flow, in sign-off and in the hand-off models, which views/ holds for the chip
+(doc/integration.rst).
+
+## Targets and results, release 1.0
+
+The run column names run `r5`, commit e060eab, whose figures equal run `r4`'s. The block of release 1.0 holds
+no fill, so these figures are those of the block without fill.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -65,22 +79,66 @@ The run column names run `r5`, commit e060eab, whose figures equal run `r4`'s.
 | residual read-modify-write | at most 6 cycles, odd | 5 cycles by construction, RTL assertion on the hazard | RTL |
 | control outputs after reset | never unknown | no unknown value in the four-state run | scripts/four_state.sh |
 
-These weaknesses are known. The setup margin at slow is 0.101 ns, on a lane's window-gate enable from the
-scheduler's step register. The skew is met by buffers ahead of the early clock gates, added on the routed
-block, rather than by the tree builder. The clock tree is the tree builder's H-tree and not the eight-tap
-trunk of the architecture. The bench sees the pass lengths only through SEARCH_CYCLES, which it holds to the
-exact 2,798 cycles. The grid check finds each rail's vias on Metal1 and does not follow each stack up to
-TopMetal1. The sign-off DRC leaves density out, and the SRAMs are black boxes in DRC and LVS. The block holds no
-metal or Activ fill, and the kit's density deck (`make density`) on r4's GDS fails the minimum densities:
-Activ 32.05% and Metal1 to Metal5 14.70 to 26.55% against 35%, TopMetal1 10.33% against 25%. A fill tried on
-r4's database (`make fill-trial`) raises Metal1 to Metal5 to 22.67 to 33.40%, and when the fill is extracted
-tied to VSS, as a bound, setup at slow falls to -0.080 ns. The block is not yet closed with fill, and the chip
-must not fill over it without timing it (doc/integration.rst, What was not checked). The feed
-points for the drop check are written by `make power-sources` and not by the flow, so a grid change needs
-that target run by hand. Placed cells are 50,681 against the planned 31,000, inside the locked ceiling of
-62,000. The hand-off models carry no on-chip variation and leave out clock-gating checks, so at the inputs they
-show more slack than the block's own timing, up to 0.15 ns of hold at fast (doc/integration.rst, Views tried
-as the chip uses them).
+These weaknesses of release 1.0 are known. The block holds no metal or Activ fill, and the kit's density deck
+fails its minimum densities (Activ 32.05% and Metal1 to Metal5 14.70 to 26.55% against 35%, TopMetal1 10.33%
+against 25%). Fill over it costs setup slack that release 1.0 does not have: 0.38 ns on its routes with the
+fill extracted as metal of VSS (runs/f1_fill_trials.rst). Its hand-off models carry no on-chip variation and
+leave out clock-gating checks, so they show more slack at the inputs than the block, up to 0.15 ns of hold at
+fast. The setup margin at slow is 0.101 ns, on a lane's window-gate enable from the scheduler's step
+register. The skew is met by buffers ahead of the early clock gates, added on the routed block, rather than
+by the tree builder. The clock tree is the tree builder's H-tree and not the eight-tap trunk of the
+architecture. The bench sees the pass lengths only through SEARCH_CYCLES, which it holds to the exact 2,798
+cycles. The grid check finds each rail's vias on Metal1 and does not follow each stack up to TopMetal1. The
+SRAMs are black boxes in DRC and LVS. The feed points for the drop check are written by `make
+power-sources` and not by the flow, so a grid change needs that target run by hand. Placed cells are 50,681
+against the planned 31,000, inside the locked ceiling of 62,000.
+
+## Release 1.1, in progress
+
+Release 1.1 keeps the RTL and the outline and closes the block with its fill. Run `r6` is its first whole
+flow, on the scripts of main (runs/r6_fill.rst). It has not been signed off, and no clean `make signoff` of
+it has run.
+
+Metal fill is made by OpenROAD's `density_fill` after the first repair round and made again after each later
+round (flow/fill.tcl), with more room around the clock tree's upper levels and the nets of near-critical
+setup paths. Activ fill is added to the GDS (flow/6_3_fill.py). OpenRCX, which both the flow and sign-off
+extract with, ignores fill, so the flow extracts the fill as metal of VSS, a bound on its load, and closes
+the block on that. Sign-off's timing is therefore the block's without fill, and `make check-fill` gives
+the filled block's at every corner in both modes against the same targets. Both sets of figures are kept,
+because sign-off's is the one that the record and the release bars hold, and the fill's is the one that
+the chip will see.
+
+The estimates before routing now use wire RC fitted to the filled block's extraction (flow/wire_rc.tcl, from
+scripts/rc_calibration.tcl, `make wire-rc`). On the long window nets, the global-route estimate of their
+capacitance rose from 0.60 to 0.91 of extraction (median, `make estimate-error`, r5 with the platform's RC
+against r6). r6's first extraction missed setup by 0.64 ns at one endpoint, where r5's missed by 1.32 ns
+with 33.6 ns of TNS. The repair rounds time the nets that they create by that estimate and swap no pins,
+since a swapped net is timed by its estimate and a trial read 0.17 ns of gain that extraction did not find.
+Each filled round's own figure then matched the next extraction to 1 ps.
+
+| figure, slow corner unless marked | r5, release 1.0, no fill | r6, filled, fill as VSS |
+|---|---|---|
+| setup WNS, `func` | +0.101 ns | +0.133 ns |
+| hold WNS, slow and fast | +0.145, +0.050 ns | +0.139, +0.051 ns |
+| metal fill | none | 882,561 shapes on Metal1 to Metal5 and TopMetal1 |
+| Activ fill | none | 15,699 squares, 4.35% of the die |
+| setup WNS at typical and fast, `func` | +2.356, +3.325 ns | +2.395, +3.331 ns |
+| setup WNS in `shift`, slow | +11.99 ns | +12.37 ns |
+| window group | +0.117 ns | +0.654 ns |
+| clock skew over all sinks, slow / typical / fast | 0.462 / 0.321 / 0.254 ns | 0.387 / 0.228 / 0.169 ns |
+| clock skew in the worst third, slow | 0.447 ns | 0.353 ns (middle) |
+| clock insertion delay, slow | 2.836 to 3.298 ns | 2.949 to 3.336 ns |
+| port budgets, least setup and hold slack (check-ports) | 0.583 ns, 0.129 ns | 0.642 ns, 0.095 ns |
+| cells without filler cells | 50,681 | 50,476 |
+
+r5's figures are sign-off's, on the block without fill. r6's are the flow's final stage and the own checks
+(`make check-fill`, `make check-window`, `make clock-skew`, `make check-ports`), all with the fill extracted as
+metal of VSS; each passes on r6, as do `make check-scan`, `make check-views` and `make check-floorplan`.
+Sign-off's recording run on r6 had not finished when this was written.
+
+The hand-off models are now padded to the block's own slack at every budgeted port, with its derates and
+clock-gating checks (scripts/pad_model.tcl), and `make check-views` fails where a model shows more slack than
+`make check-ports`. On r5's unpadded models it fails 14 times.
 
 ## Building and testing
 
@@ -103,27 +161,32 @@ Other targets: `make placed` and `make reports` for the placed block and its tim
 `make gds` for the routed, repaired and filled block, `make views` for the hand-off views (GDS, LEF,
 netlist, SDC, and Liberty and SPEF at the slow and fast corners), `make signoff` for the whole sign-off,
 `make check-views` for the views tried as the chip uses them, `make check-ports` for the block's own slack
-at its budgeted ports, `make density` for the kit's density deck on the final GDS, `make fill-trial` for metal fill tried on the
-final database, `make picture`, and `/usr/bin/python3
-model/gen_cases.py` to rewrite the test cases. `make signoff` builds everything from the checkout, runs
-the `signoff` command with `--record` (which writes runs/signoff.csv, to be committed) and then the own
-checks for what it does not measure (scan shift through every chain, clock skew and insertion delay at every
-corner in both modes, over the block and in each third of the strip, the `window` group's setup slack after
-routing, the block's slack at its budgeted ports at slow and fast (`make check-ports`, added after release
-1.0), the views check, the four-state simulation and the floorplan check), and fails at the end if any of
-them failed. `make release-run` then applies the release bars to the same build, which compare the figures
-with that record.
+at its budgeted ports, `make check-fill` for the filled block's slack, `make density` for the kit's density
+deck on the final GDS, `make wire-rc` to fit the estimates' wire RC again, `make estimate-error` for the
+estimates' error against extraction, `make picture`, and `/usr/bin/python3 model/gen_cases.py` to rewrite
+the test cases. `make signoff` builds everything from the checkout, then runs the `signoff` command with
+`--record` (which writes runs/signoff.csv, to be committed) beside the own checks for what it does not
+measure: scan shift through every chain, clock skew and insertion delay at every corner in both modes, over
+the block and in each third of the strip, the `window` group's setup slack after routing, the block's slack
+at its budgeted ports at slow and fast, the filled block's slack at every corner in both modes, the kit's
+density deck, the views check, the four-state simulation and the floorplan check. It fails at the end if any
+of them failed. `make release-run` then applies the release bars to the same build, which compare the
+figures with that record. Sign-off's own density option stays off, because the kit's deck would hold the
+block to the global TopMetal2 minimum, and TopMetal2 belongs to the chip; `make density` judges the block's
+own layers instead (scripts/check_density.py).
 
 The flow is a script a stage, each saving a database, from synthesis through the floorplan, the power grid,
 placement (with a buffer at every switching port, placed at its pin), scan stitching, the clock tree (its
-upper levels on a double-spacing rule), global and detailed routing, antenna repair, three rounds of repair
-on the routed block's extracted wires (flow/eco.tcl; a round with nothing to repair passes the database
-through), fill and GDS. The first repair round also balances the clock gates' trees against each other
-(flow/clock_balance.tcl). The flow runs on 8 threads (THREADS), so runs repeat. The flow times the block as sign-off
-does, with the kit's standard-cell Liberty (revision 0.1.4) and its SRAM views, one SPEF for each corner,
-extracted with the technology LEF's cut resistances and with capacitance scaled by 1.12 at slow and 0.88 at
-fast. The outline is frozen in flow/outline.tcl, which the floorplan stage derived from the frozen RTL's
-synthesis at 46% and a ratio of 3.5.
+upper levels on a double-spacing rule), global and detailed routing, antenna repair, a first round of repair
+on the routed block's extracted wires (flow/eco.tcl), metal fill (flow/5_5_fill.tcl), two more rounds with
+the fill in their extraction, each making the fill again around what it rerouted (a round with nothing to
+repair passes the database through), filler cells, and the GDS with its Activ fill. The first repair round
+also balances the clock gates' trees against each other (flow/clock_balance.tcl). The flow runs on 8 threads
+(THREADS), so runs repeat. The flow times the block as sign-off does, with the kit's standard-cell Liberty
+(revision 0.1.4) and its SRAM views, one SPEF for each corner, extracted with the technology LEF's cut
+resistances and with capacitance scaled by 1.12 at slow and 0.88 at fast, and with the fill extracted as
+metal of VSS. The outline is frozen in flow/outline.tcl, which the floorplan stage derived from the frozen
+RTL's synthesis at 46% and a ratio of 3.5.
 
 ## Contents
 
