@@ -7,7 +7,8 @@ what the chip's floorplan, clock tree, power grid and timing need from the block
 were made and tried.
 
 These notes follow main, whose block is that of release 1.0 closed with its fill. Its figures come from run
-r6, the first whole flow of it, which has not yet been signed off, and the committed views are r6's. Release
+r6, the first whole flow of it, on which sign-off passes but which is not a release run, and the committed
+views are r6's. Release
 1.0 is commit e060eab, built by run r5 without fill, and its own notes and views are those of that commit.
 The figures marked (r5) come from run r5 and were not repeated on r6, and the one marked (r2) comes from run
 r2, the earlier 8-lane build.

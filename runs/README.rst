@@ -27,7 +27,7 @@ r3      signoff     +0.013    0         +0.169    0         16     3.770 (die)  
 r4      signoff     +0.101    0         +0.145    0         0      3.770 (die)   r4_release.rst
 r5      signoff     +0.101    0         +0.145    0         0      3.770 (die)   r5_release.rst
 f1      routed      -0.038    -0.038    +0.187    0         0      3.770 (die)   f1_fill_trials.rst
-r6      routed      +0.133    0         +0.139    0         0      3.770 (die)   r6_fill.rst
+r6      signoff     +0.133    0         +0.139    0         0      3.770 (die)   r6_fill.rst
 ======  ==========  ========  ========  ========  ========  =====  ============  ==========================
 
 The placements p1 to p3 ran the same flow (make reports) on 8 threads in about 9 minutes, with a core of
@@ -47,4 +47,5 @@ checkout of commit e060eab, whose results equal r4's and whose record equals r4'
 Runs f1 and r6 carry metal fill, and their rows give the slack with the fill extracted as metal of VSS. f1 is
 the fill stage and the filled repair rounds tried on r5's own routes, and its row is its final stage before
 the repair rounds stopped swapping pins. r6 is the first whole flow of the filled block, with the fitted wire
-RC; its DRC count is the router's, and sign-off had not finished on it when its record was written.
+RC. Sign-off passes on it, with DRC and LVS on the filled GDS, and runs/signoff.csv now holds its figures,
+which are those of the block without fill (runs/r6_fill.rst).

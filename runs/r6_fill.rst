@@ -66,8 +66,8 @@ TopMetal1 15,033 shapes.
 Own checks on r6
 ----------------
 
-The own checks ran on r6's build by hand, each as make signoff runs it, while sign-off's recording run was
-started beside them (below). With the fill extracted as metal of VSS:
+The own checks ran on r6's build by hand, each as make signoff runs it, with sign-off's recording run beside
+them (below). With the fill extracted as metal of VSS:
 
 =====================  =======================================================================================
 check                  result
@@ -85,3 +85,24 @@ check-ports, fast      every group met; least hold 0.095 ns (sample inputs)
 check-scan             9 chains, 7,156 scan flops, every chain shifts
 check-floorplan        pass
 =====================  =======================================================================================
+
+Sign-off on r6
+--------------
+
+``signoff run signoff/orangite_mud.toml --record -j 10`` on r6's build, from 18:16 UTC, beside the own
+checks, took 108 minutes and reads SIGNOFF PASS. Its DRC and LVS read the filled GDS, metal and Activ fill
+included. Its timing is that of the block without fill, since its extraction leaves the fill out, so its
+setup slack is larger and its hold slack at fast smaller than the filled block's:
+
+::
+
+  PASS  slack        39 of 39 items passed, 261 s
+  PASS  ir           2 of 2 items passed, 1492 s
+  PASS  lvs          12 of 12 items passed, 1810 s
+  PASS  drc          3 of 3 items passed, 6247 s
+  figures: ... power_mw=80.318 period_ns=8.695 setup_slack_ns=0.34793 hold_slack_ns=0.040763 ...
+  SIGNOFF PASS orangite_mud: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+The static drop is 0.066% on VDD (0.79 mV) and at most 0.075% (0.90 mV) on either rail. The record it wrote
+is runs/signoff.csv as now committed. r6 is not a release: it ran from a working tree that changed during the
+run (above), and no ``make release-run`` was made on it.

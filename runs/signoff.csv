@@ -1,16 +1,16 @@
 name,figure,value
 orangite_mud,bench_frame_cycles,46903
 orangite_mud,bench_search_cycles,2798
-orangite_mud,cell_area_um2,995799
+orangite_mud,cell_area_um2,991878
 orangite_mud,core_area_um2,3.66761e+06
 orangite_mud,die_area_um2,3.76992e+06
 orangite_mud,excepted_endpoints,2086
 orangite_mud,exceptions,16
-orangite_mud,hold_slack_ns,0.049705
+orangite_mud,hold_slack_ns,0.040763
 orangite_mud,max_delays_ns,28
 orangite_mud,period_ns,8.695
-orangite_mud,power_mw,79.9301
-orangite_mud,setup_slack_ns,0.101275
+orangite_mud,power_mw,80.3175
+orangite_mud,setup_slack_ns,0.347933
 orangite_mud,synth_cells,41114
 orangite_mud,timed_endpoints,31983
-orangite_mud,wire_length_um,3.61426e+06
+orangite_mud,wire_length_um,3.60131e+06

@@ -22,7 +22,7 @@ doc/images/placed.png shows the same run's placement in the same colours.
 | release | commit | run | what it is |
 |---|---|---|---|
 | 1.0 | e060eab | `r5` | signed off: SIGNOFF PASS and every own check, from a clean checkout |
-| 1.1 | not yet | `r6`, flow only | the same RTL and outline, filled, closed with the fill in its timing, and timing models padded to the block's own slack |
+| 1.1 | not yet | `r6`, not a release run | the same RTL and outline, filled, closed with the fill in its timing, and timing models padded to the block's own slack |
 
 **Release 1.0, signed off, is commit e060eab.** Run `r5` built it as the release is defined: one `make
 signoff` on 8 threads from a clean checkout of that commit, in an empty build folder, with nothing changed
@@ -96,8 +96,8 @@ against the planned 31,000, inside the locked ceiling of 62,000.
 ## Release 1.1, in progress
 
 Release 1.1 keeps the RTL and the outline and closes the block with its fill. Run `r6` is its first whole
-flow, on the scripts of main (runs/r6_fill.rst). It has not been signed off, and no clean `make signoff` of
-it has run.
+flow, on the scripts of main (runs/r6_fill.rst). Sign-off passes on r6, but no clean `make signoff` of a
+commit has run, so release 1.1 is not yet made.
 
 Metal fill is made by OpenROAD's `density_fill` after the first repair round and made again after each later
 round (flow/fill.tcl), with more room around the clock tree's upper levels and the nets of near-critical
@@ -133,8 +133,11 @@ Each filled round's own figure then matched the next extraction to 1 ps.
 
 r5's figures are sign-off's, on the block without fill. r6's are the flow's final stage and the own checks
 (`make check-fill`, `make check-window`, `make clock-skew`, `make check-ports`), all with the fill extracted as
-metal of VSS; each passes on r6, as do `make check-scan`, `make check-views` and `make check-floorplan`.
-Sign-off's recording run on r6 had not finished when this was written.
+metal of VSS; each passes on r6, as do `make check-scan`, `make check-views`, `make density` and `make
+check-floorplan`. `signoff run --record` on r6 gives SIGNOFF PASS (29 checks), with DRC and LVS on the filled
+GDS; its own timing, without the fill, reads setup +0.348 ns at slow and hold +0.041 ns at fast, and its
+figures are now runs/signoff.csv. r6 is not release 1.1: its tree changed while it ran, and no clean `make
+signoff` of a commit has been run.
 
 The hand-off models are now padded to the block's own slack at every budgeted port, with its derates and
 clock-gating checks (scripts/pad_model.tcl), and `make check-views` fails where a model shows more slack than
