@@ -6,12 +6,10 @@ strip between the receive front end to the south and the modem controller to the
 what the chip's floorplan, clock tree, power grid and timing need from the block, and how the hand-off views
 were made and tried.
 
-These notes follow main, whose block is that of release 1.0 closed with its fill. Its figures come from run
-r6, the first whole flow of it, on which sign-off passes but which is not a release run, and the committed
-views are r6's. Release
-1.0 is commit e060eab, built by run r5 without fill, and its own notes and views are those of that commit.
-The figures marked (r5) come from run r5 and were not repeated on r6, and the one marked (r2) comes from run
-r2, the earlier 8-lane build.
+These notes are those of release 1.1, commit 8f284e4 as run r7 built it from a clean checkout: release 1.0's
+RTL and outline closed with its fill. Its figures and the committed views are r7's. Release 1.0 is commit
+e060eab, built by run r5 without fill, and its own notes and views are those of that commit. Figures
+from other runs name their run, such as r2, the earlier 8-lane build.
 
 Outline and pins
 ----------------
@@ -128,9 +126,9 @@ those crossings, 235 for ``VDD`` and 240 for ``VSS`` (scripts/power_sources.py, 
 crossings, needs the drop rechecked.
 
 The static drop is limited to 3% of the supply per rail over the chip and the block together, since their
-drops add. Inside the block, with the bench's workload activity at the typical corner (79.9 mW), it is
-0.063% on ``VDD`` (0.76 mV) and 0.061% on ``VSS`` (0.73 mV) (r5). The block thus takes under a fortieth of the
-limit, and the chip's grid from the pads to the crossings may drop the remaining 2.94%.
+drops add. Inside the block, with the bench's workload activity at the typical corner (80.32 mW), it is
+0.066% on ``VDD`` (0.79 mV) and 0.075% on ``VSS`` (0.90 mV) (r7). The block thus takes a
+fortieth of the limit, and the chip's grid from the pads to the crossings may drop the remaining 2.92%.
 
 The chip's TopMetal2 straps over the block must keep the kit's rule TM2.bR (IHP SG13G2 layout rules, section
 5.25 TopMetal2): two TopMetal2 lines at least 5.0 um apart where one of them is wider than 5.0 um and they
@@ -175,20 +173,20 @@ tree (every clock net whose loads are clock buffers or gates) and the nets of ev
 0.5 ns of slack at the slow corner therefore keep 2 um of room on their own layer and 1 um over and under
 them on the next layers.
 
-The kit's density deck (``make density``) on r6's GDS reads these figures over the die (3.77 mm2). No 800 um
+The kit's density deck (``make density``) on r7's GDS reads these figures over the die (3.77 mm2). No 800 um
 window falls under its minimum or over its maximum on any of these layers, and no slit rule is broken
 (scripts/check_density.py, which fails on any of them and on any global minimum of these layers).
 
 =========  ==========  =======  =======  =======================================================
-layer      density     minimum  maximum  fill in r6
+layer      density     minimum  maximum  fill in r7
 =========  ==========  =======  =======  =======================================================
 Activ      36.41%      35%      55%      15,699 squares, 163,917 um2
 GatPoly    23.61%      15%               none
-Metal1     42.26%      35%      60%      162,491 shapes
-Metal2     39.62%      35%      60%      214,508 shapes
-Metal3     36.08%      35%      60%      119,566 shapes
-Metal4     47.66%      35%      60%      158,206 shapes
-Metal5     48.68%      35%      60%      212,757 shapes
+Metal1     42.26%      35%      60%      162,492 shapes
+Metal2     39.62%      35%      60%      214,523 shapes
+Metal3     36.07%      35%      60%      119,589 shapes
+Metal4     47.67%      35%      60%      158,219 shapes
+Metal5     48.68%      35%      60%      212,755 shapes
 TopMetal1  50.07%      25%      70%      15,033 shapes
 TopMetal2  0%          25%      70%      none, the chip's layer
 =========  ==========  =======  =======  =======================================================
@@ -263,9 +261,8 @@ orangite_mud_fast.lib        yes        as the slow one, at the fast corner
 The models and the SDC are written from the libraries that sign-off reads: the kit's standard-cell Liberty,
 revision 0.1.4, and the kit's SRAM views (characterized at -55 C for the fast corner). The SDC names
 registers inside the block as the references of its budgets, so it records the budgets and serves the
-block's own timing, and the chip times the block through the models. The abstract and the SDC in the
-repository were built from run r4's routed database, and the padded models from run r5's, which is the same
-layout.
+block's own timing, and the chip times the block through the models. The committed views are run r7's:
+its abstract and SDC equal those committed since run r4 word for word, and its padded models replaced r6's.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -344,7 +341,7 @@ both corners, 14 times in all, for example:
   check_views: FAIL fast sample_inputs: the model's hold slack 0.280 ns exceeds the block's own 0.129 ns at u_block/smp_data[20]
   check_views: FAIL, 14 mismatches
 
-With the padded models of run r6, the filled block, it reads:
+With the padded models of run r7, the filled block of release 1.1, it reads:
 
 ::
 
@@ -362,25 +359,25 @@ With the padded models of run r6, the filled block, it reads:
   check_views: slow pclk at the pin after 0.153 ns, in the block 0.668 to 0.768 ns more, neighbours at 0.871 ns
   check_views: slow sample_inputs   50 ports, setup slack 0.642 ns, hold slack 0.467 ns, block's own 0.642 and 0.467 ns
   check_views: slow sample_ready     1 ports, setup slack 3.239 ns, hold slack 1.186 ns, block's own 3.288 and 1.284 ns
-  check_views: slow symbol_outputs  17 ports, setup slack 3.508 ns, hold slack 0.483 ns, block's own 3.631 and 0.571 ns
+  check_views: slow symbol_outputs  17 ports, setup slack 3.508 ns, hold slack 0.484 ns, block's own 3.631 and 0.571 ns
   check_views: slow symbol_ready     1 ports, setup slack 2.787 ns, hold slack 0.601 ns, block's own 2.787 and 0.601 ns
-  check_views: slow apb_inputs      47 ports, setup slack 7.293 ns, hold slack 0.703 ns, block's own 7.293 and 0.703 ns
-  check_views: slow apb_outputs     35 ports, setup slack 8.582 ns, hold slack 0.438 ns, block's own 8.593 and 0.448 ns
+  check_views: slow apb_inputs      47 ports, setup slack 7.296 ns, hold slack 0.702 ns, block's own 7.296 and 0.702 ns
+  check_views: slow apb_outputs     35 ports, setup slack 8.587 ns, hold slack 0.437 ns, block's own 8.598 and 0.448 ns
   check_views: slow clk insertion delay with the driver and derates: models 2.546 to 3.259 ns, skew script 2.604 to 3.336 ns
   check_views: fast clk  at the pin after 0.121 ns, in the block 1.086 to 1.288 ns more, neighbours at 1.308 ns
   check_views: fast pclk at the pin after 0.058 ns, in the block 0.305 to 0.356 ns more, neighbours at 0.389 ns
-  check_views: fast sample_inputs   50 ports, setup slack 3.315 ns, hold slack 0.095 ns, block's own 3.315 and 0.095 ns
-  check_views: fast sample_ready     1 ports, setup slack 1.963 ns, hold slack 0.376 ns, block's own 4.358 and 0.422 ns
-  check_views: fast symbol_outputs  17 ports, setup slack 4.128 ns, hold slack 0.156 ns, block's own 4.185 and 0.203 ns
-  check_views: fast symbol_ready     1 ports, setup slack 3.795 ns, hold slack 0.201 ns, block's own 3.795 and 0.201 ns
-  check_views: fast apb_inputs      47 ports, setup slack 8.583 ns, hold slack 0.231 ns, block's own 8.583 and 0.231 ns
-  check_views: fast apb_outputs     35 ports, setup slack 9.077 ns, hold slack 0.148 ns, block's own 9.089 and 0.148 ns
+  check_views: fast sample_inputs   50 ports, setup slack 3.318 ns, hold slack 0.098 ns, block's own 3.318 and 0.098 ns
+  check_views: fast sample_ready     1 ports, setup slack 1.963 ns, hold slack 0.376 ns, block's own 4.355 and 0.418 ns
+  check_views: fast symbol_outputs  17 ports, setup slack 4.128 ns, hold slack 0.156 ns, block's own 4.181 and 0.200 ns
+  check_views: fast symbol_ready     1 ports, setup slack 3.798 ns, hold slack 0.204 ns, block's own 3.798 and 0.204 ns
+  check_views: fast apb_inputs      47 ports, setup slack 8.584 ns, hold slack 0.231 ns, block's own 8.584 and 0.231 ns
+  check_views: fast apb_outputs     35 ports, setup slack 9.079 ns, hold slack 0.148 ns, block's own 9.091 and 0.149 ns
   check_views: fast clk insertion delay with the driver and derates: models 1.146 to 1.480 ns, skew script 1.135 to 1.470 ns
   check_views: PASS
 
 The first table gives each group's worst setup and hold slack from run r5's routed block, without metal fill:
 the block's own (``make check-ports``), r5's committed models as ``write_timing_model`` wrote them, and the
-padded models, both timed by ``make check-views``. The second gives r6's filled block and its padded models,
+padded models, both timed by ``make check-views``. The second gives r7's filled block and its padded models,
 which are the committed ones.
 
 ==================  ======  ===============  ==================  ==================
@@ -401,24 +398,24 @@ APB outputs         fast    9.078, 0.153 ns  9.062, 0.159 ns     9.062, 0.153 ns
 ==================  ======  ===============  ==================  ==================
 
 ==================  ======  ===============  ==================
-ports               corner  r6 block's own   r6 padded models
+ports               corner  r7 block's own   r7 padded models
 ==================  ======  ===============  ==================
 sample inputs       slow    0.642, 0.467 ns  0.642, 0.467 ns
 ``sym_ready``       slow    2.787, 0.601 ns  2.787, 0.601 ns
-APB inputs          slow    7.293, 0.703 ns  7.293, 0.703 ns
+APB inputs          slow    7.296, 0.702 ns  7.296, 0.702 ns
 ``smp_ready``       slow    3.288, 1.284 ns  3.239, 1.186 ns
-symbol outputs      slow    3.631, 0.571 ns  3.508, 0.483 ns
-APB outputs         slow    8.593, 0.448 ns  8.582, 0.438 ns
-sample inputs       fast    3.315, 0.095 ns  3.315, 0.095 ns
-``sym_ready``       fast    3.795, 0.201 ns  3.795, 0.201 ns
-APB inputs          fast    8.583, 0.231 ns  8.583, 0.231 ns
-``smp_ready``       fast    4.358, 0.422 ns  1.963, 0.376 ns
-symbol outputs      fast    4.185, 0.203 ns  4.128, 0.156 ns
-APB outputs         fast    9.089, 0.148 ns  9.077, 0.148 ns
+symbol outputs      slow    3.631, 0.571 ns  3.508, 0.484 ns
+APB outputs         slow    8.598, 0.448 ns  8.587, 0.437 ns
+sample inputs       fast    3.318, 0.098 ns  3.318, 0.098 ns
+``sym_ready``       fast    3.798, 0.204 ns  3.798, 0.204 ns
+APB inputs          fast    8.584, 0.231 ns  8.584, 0.231 ns
+``smp_ready``       fast    4.355, 0.418 ns  1.963, 0.376 ns
+symbol outputs      fast    4.181, 0.200 ns  4.128, 0.156 ns
+APB outputs         fast    9.091, 0.149 ns  9.079, 0.148 ns
 ==================  ======  ===============  ==================
 
-On r6 the fast model's ``smp_ready`` shows 2.4 ns less setup slack than the block. The cause was not traced;
-the model errs on the safe side there.
+On r6 and r7 the fast model's ``smp_ready`` shows 2.4 ns less setup slack than the block. The cause was not
+traced; the model errs on the safe side there.
 
 The unpadded models' extra slack at the inputs comes from the derates they leave out and from the clock gates:
 the block's worst setup paths from the sample inputs and from the APB inputs end at a clock gate's enable

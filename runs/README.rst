@@ -28,6 +28,7 @@ r4      signoff     +0.101    0         +0.145    0         0      3.770 (die)  
 r5      signoff     +0.101    0         +0.145    0         0      3.770 (die)   r5_release.rst
 f1      routed      -0.038    -0.038    +0.187    0         0      3.770 (die)   f1_fill_trials.rst
 r6      signoff     +0.133    0         +0.139    0         0      3.770 (die)   r6_fill.rst
+r7      signoff     +0.133    0         +0.139    0         0      3.770 (die)   r7_release.rst
 ======  ==========  ========  ========  ========  ========  =====  ============  ==========================
 
 The placements p1 to p3 ran the same flow (make reports) on 8 threads in about 9 minutes, with a core of
@@ -49,3 +50,7 @@ the fill stage and the filled repair rounds tried on r5's own routes, and its ro
 the repair rounds stopped swapping pins. r6 is the first whole flow of the filled block, with the fitted wire
 RC. Sign-off passes on it, with DRC and LVS on the filled GDS, and runs/signoff.csv now holds its figures,
 which are those of the block without fill (runs/r6_fill.rst).
+
+Run r7 is release 1.1: one ``make signoff`` from a clean checkout of commit 8f284e4, with the fill extracted
+as metal of VSS in its row. Sign-off and the release bars pass on it, every own check passes, and its
+record differs from r6's only in the sixth digit of three figures (runs/r7_release.rst).

@@ -9,8 +9,8 @@ orangite_mud,exceptions,16
 orangite_mud,hold_slack_ns,0.040763
 orangite_mud,max_delays_ns,28
 orangite_mud,period_ns,8.695
-orangite_mud,power_mw,80.3175
-orangite_mud,setup_slack_ns,0.347933
+orangite_mud,power_mw,80.3174
+orangite_mud,setup_slack_ns,0.347934
 orangite_mud,synth_cells,41114
 orangite_mud,timed_endpoints,31983
-orangite_mud,wire_length_um,3.60131e+06
+orangite_mud,wire_length_um,3.60128e+06

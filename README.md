@@ -9,118 +9,106 @@ its own 50 MHz clock.
 
 ![Routed block, 3,600 x 1,047 um](doc/images/routed.png)
 
-The picture is the routed block of run `r6` (make picture), with Metal4 (yellow-green, north to south) and
-Metal5 (red, along the strip), without the power grid and without the metal fill. The registers and macros
-are coloured by unit: lanes green, window network yellow, combiner cyan, path picker magenta, regenerator
-red, residual banks and sample writer dark green, code store, channel estimates and NCO dark purple,
-scheduler and APB blue. The residual banks' SRAMs lie along the south (even) and north (odd) edges of the
-east two thirds, with the lanes in the channel between them and the window registers along the banks. The
-west flank holds the control, the combiner, the regenerator, the code memory (south) and the channel
-estimates (north). doc/images/fill.png shows 100 by 50 um of the lanes with the fill on Metal2 to Metal5.
-doc/images/placed.png shows the same run's placement in the same colours.
+The picture is the routed block of run `r7`, release 1.1 (make picture), with Metal4 (yellow-green, north
+to south) and Metal5 (red, along the strip), without the power grid and without the metal fill. The
+registers and macros are coloured by unit: lanes green, window network yellow, combiner cyan, path picker
+magenta, regenerator red, residual banks and sample writer dark green, code store, channel estimates and NCO
+dark purple, scheduler and APB blue. The residual banks' SRAMs lie along the south (even) and north (odd)
+edges of the east two thirds, with the lanes in the channel between them and the window registers along the
+banks. The west flank holds the control, the combiner, the regenerator, the code memory (south) and the
+channel estimates (north). doc/images/fill.png shows 100 by 50 um of the lanes with the fill on Metal2 to
+Metal5. doc/images/placed.png shows the same run's placement in the same colours.
+
+**Release 1.1, signed off, is commit 8f284e4.** Run `r7` built it as the release is defined: one `make
+signoff` on 8 threads from a clean checkout of that commit, in an empty build folder, with nothing changed
+while it ran (3 hours 28 minutes of flow, then 89 minutes of sign-off beside the own checks). `signoff run
+signoff/orangite_mud.toml --record` gives SIGNOFF PASS (29 checks pass, and lock, frozen, levels, faults and
+record have nothing to judge), with DRC and LVS on the filled GDS, and every own check that make signoff runs
+passes, the density deck and the filled block's timing among them. The release bars (`--release`) on the
+same build give SIGNOFF PASS (30 checks), and `signoff lock` in a working copy of the commit gives LOCK PASS.
+The files that the run wrote into its tree, the two padded timing models and runs/signoff.csv (three figures
+changed in their sixth digit), and the pictures that `make picture` then drew from its build, are committed
+after 8f284e4 with the run's record (runs/r7_release.rst); no source of the build changed. Release 1.1 is
+rebuilt with `git checkout 8f284e4` and `make signoff` in an empty build folder.
 
 | release | commit | run | what it is |
 |---|---|---|---|
-| 1.0 | e060eab | `r5` | signed off: SIGNOFF PASS and every own check, from a clean checkout |
-| 1.1 | not yet | `r6`, not a release run | the same RTL and outline, filled, closed with the fill in its timing, and timing models padded to the block's own slack |
+| 1.0 | e060eab | `r5` | signed off without fill |
+| 1.1 | 8f284e4 | `r7` | signed off: the same RTL and outline, with metal fill on Metal1 to Metal5 and TopMetal1 and Activ fill, closed with the fill in its timing (extracted as metal of VSS), estimates fitted to the filled block's extraction, and timing models padded to the block's own slack |
 
-**Release 1.0, signed off, is commit e060eab.** Run `r5` built it as the release is defined: one `make
-signoff` on 8 threads from a clean checkout of that commit, in an empty build folder, with nothing changed
-while it ran (5 hours 3 minutes). `signoff run signoff/orangite_mud.toml --record` gives SIGNOFF PASS (29
-checks pass, and lock, frozen, levels, faults and record have nothing to judge), and every own check that
-make signoff runs passes (scan shift, clock skew and insertion delay in each third of the strip at every
-corner in both modes, the window group's slack, the views check, the four-state run and the floorplan
-check). `signoff run signoff/orangite_mud.toml --release` on the same build also gives SIGNOFF PASS (30
-checks pass, the record's among them), and `signoff lock` in a working copy of the commit gives LOCK PASS.
-r5's netlists, GDS, views and record equal those of run `r4` (runs/r4_release.rst, runs/r5_release.rst).
-Release 1.0 is rebuilt with `git checkout e060eab` and `make signoff` in an empty build folder; its own
-README, targets and views are those of that commit. Its block holds no metal or Activ fill.
-
-Release 1.1 is under way on main and is not signed off. It keeps release 1.0's RTL and outline, and changes
-the back end: metal fill on Metal1 to Metal5 and TopMetal1 made in the flow after the first repair round and
-mended after each later round, Activ fill in the GDS, estimates before routing fitted to the filled block's
-extraction, repair rounds that time the fill, and hand-off models padded to the block's own slack.
-Run `r6` is the first whole flow of it, and its results stand under Release 1.1 below. The views committed on
-main are r6's.
+Release 1.0 is commit e060eab, built by run `r5` (runs/r5_release.rst). Its block holds no fill, and the
+kit's density deck fails its minimums on it. It is rebuilt with `git checkout e060eab` and `make signoff` in
+an empty build folder, and its own README, targets table and views are those of that commit.
 
 The RTL is frozen at 6 lanes, and so is the outline: a die of 3,600.48 by 1,047.06 um (3.77 mm2) around a
 core of 3,580.32 by 1,024.38 um (doc/spec.rst, Floorplan). Every cell is timed with the kit's standard-cell
 Liberty (revision 0.1.4), in the flow, in sign-off and in the hand-off models, which views/ holds for the chip
 (doc/integration.rst).
 
-## Targets and results, release 1.0
+## Targets and results, release 1.1
 
-The run column names run `r5`, commit e060eab, whose figures equal run `r4`'s. The block of release 1.0 holds
-no fill, so these figures are those of the block without fill.
+Every figure is run `r7`'s. OpenRCX, which both the flow and sign-off extract with, ignores fill, so
+sign-off's timing is the block's without fill; `make check-fill` times the filled block, with the fill
+extracted as metal of VSS (a bound on its load), against the same targets. Both are given where they differ.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, kit Liberty 0.1.4 | setup met: WNS +0.101 ns at slow, +2.356 ns at typical, +3.325 ns at fast in `func`; +11.99 ns at slow in `shift`; TNS 0 | `r5` sign-off |
-| hold, slow and fast | met | met: WNS +0.145 ns at slow, +0.091 ns at typical, +0.050 ns at fast, alike in both modes; TNS 0 | `r5` sign-off |
-| window path group | met with no exception | +0.117 ns after routing (u_window.gen_order[0].even_lower_q to lane 4); the block's worst setup path, +0.101 ns, is a clock-gating check | `r5`, scripts/window_slack.tcl |
-| clock skew | 0.6 ns over every clk sink, along the strip | met at every corner: 0.462 ns at slow over all sinks (west 0.447, middle 0.444, east 0.447 ns), 0.321 ns at typical (0.276, 0.318, 0.321), 0.254 ns at fast (0.188, 0.246, 0.254); alike in both modes | `r5`, scripts/clock_skew.tcl |
-| clock insertion delay | as low as the skew allows | 2.836 to 3.298 ns at slow (mean 2.979), 1.831 to 2.153 ns at typical, 1.262 to 1.516 ns at fast | `r5`, scripts/clock_skew.tcl |
-| electrical | Liberty and SDC slew, capacitance, fan-out 8 | no violation at any corner; every switching port buffered at its pin from placement on | `r5` sign-off |
-| port budgets | the interface's input and output delays | met at placement, after the tree and at global route in the flow, and after routing in sign-off, in both modes | `r5`, flow reports and sign-off |
-| static IR drop | 3% per rail | VDD 0.063% (0.756 mV), VSS 0.061% (0.728 mV), fed at 235 and 240 crossings | `r5` sign-off |
-| power | with the workload's activity | 79.9 mW at typical (64.4 mW internal, 15.5 mW switching, 0.02 mW leakage) | `r5` sign-off |
-| routing | Metal1 to Metal5, clean | no overflow, no router marker, no antenna, nothing on TopMetal2 | `r5` |
-| DRC and LVS | clean, no waiver | DRC clean on the kit's deck with its extra rules (SRAMs as black boxes); LVS clean, 12 of 12. Density is left out of that deck, and the kit's density deck fails its minimums on the unfilled block (`make density`) | `r5` sign-off; density own |
-| scan | 9 chains, none mixing clocks | 8 clk chains of 883 or 884 flops, 1 pclk chain of 87; shift check passes | `r5`, scripts/check_scan.py |
-| equivalence | final netlist equal to synthesis and RTL | passes (equiv, rtl) | `r5` sign-off |
+| core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, kit Liberty 0.1.4 | setup met in `func`: with the fill WNS +0.133 ns at slow, +2.395 ns at typical, +3.331 ns at fast; without it +0.348, +2.495, +3.389 ns. In `shift` +12.37 ns at slow with the fill (a recovery check). TNS 0 | `r7` check-fill; sign-off |
+| hold, slow and fast | met | met, alike in both modes: with the fill +0.139 ns at slow, +0.094 ns at typical, +0.051 ns at fast; without it +0.114, +0.080, +0.041 ns. TNS 0 | `r7` check-fill; sign-off |
+| window path group | met with no exception | +0.654 ns with the fill (u_window.gen_order[2].even_lower_q to lane 5); the block's worst setup path with the fill, +0.133 ns, is a clock-gating check at the path picker's gate | `r7`, scripts/window_slack.tcl |
+| clock skew | 0.6 ns over every clk sink, along the strip | met at every corner: 0.387 ns at slow over all sinks (west 0.338, middle 0.353, east 0.301 ns), 0.228 ns at typical (0.203, 0.212, 0.206), 0.169 ns at fast (0.139, 0.163, 0.146); alike in both modes | `r7`, scripts/clock_skew.tcl |
+| clock insertion delay | as low as the skew allows | 2.949 to 3.336 ns at slow (mean 3.117), 1.892 to 2.120 ns at typical, 1.301 to 1.470 ns at fast | `r7`, scripts/clock_skew.tcl |
+| electrical | Liberty and SDC slew, capacitance, fan-out 8 | no violation at any corner, with or without the fill; every switching port buffered at its pin from placement on | `r7` sign-off; check-fill |
+| port budgets | the interface's input and output delays | met in both modes; after routing, with the fill, least setup slack 0.642 ns and hold 0.448 ns at slow, hold 0.098 ns at fast | `r7`, scripts/port_slack.tcl and sign-off |
+| static IR drop | 3% per rail | VDD 0.066% (0.789 mV), VSS 0.075% (0.897 mV), fed at 235 and 240 crossings | `r7` sign-off |
+| power | with the workload's activity | 80.32 mW at typical | `r7` sign-off |
+| routing | Metal1 to Metal5, clean | no overflow, no router marker, no antenna, nothing on TopMetal2 | `r7` |
+| DRC and LVS | clean, no waiver | DRC clean on the kit's deck with its extra rules, on the filled GDS (SRAMs as black boxes); LVS clean, 12 of 12, on the filled GDS | `r7` sign-off |
+| density | the kit's density rules on the block's layers | every minimum, window, maximum and slit rule met on Activ, GatPoly, Metal1 to Metal5 and TopMetal1: Activ 36.41%, GatPoly 23.61%, Metal1 to Metal5 36.07 to 48.68%, TopMetal1 50.07%. TopMetal2 is the chip's | `r7`, make density |
+| scan | 9 chains, none mixing clocks | 8 clk chains of 883 or 884 flops, 1 pclk chain of 87; shift check passes | `r7`, scripts/check_scan.py |
+| equivalence | final netlist equal to synthesis and RTL | passes (equiv, rtl) | `r7` sign-off |
 | search time, 6 lanes | at most 2,806 cycles | 2,798 cycles (`FIGURE search_cycles`), in every frame | bench |
 | frame time, 4 users | about 47,000 cycles | 46,903 cycles (`FIGURE frame_cycles`) | bench `workload` |
-| soft symbols | bit-exact with the model on a two-frame run with 4 users | all 12 bench runs pass | `r5` sign-off |
+| soft symbols | bit-exact with the model on a two-frame run with 4 users | all 12 bench runs pass | `r7` sign-off |
 | coverage | 90% of lines and branches | 100% of lines (977) and branches (373) | signoff `coverage` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20; the 4 survivors change nothing at the ports (runs/b3_survivors.rst) | signoff `mutants` |
-| placed cells | about 31,000 (locked ceiling 62,000) | 41,122 after synthesis, 44,372 placed, 50,681 routed (122 antenna diodes, 42 clock-gate balance buffers, fill cells not counted) | `r5` |
-| utilization | 46% at the start | 45.9% at the floorplan, 54% routed with the tree, repairs and diodes | `r5` |
-| hand-off views | LEF, models at slow and fast, SDC, rebuilt | views/, held to a fresh build by sign-off's `rebuilt`; make check-views passes | `r5` |
+| placed cells | about 31,000 (locked ceiling 62,000) | 41,114 after synthesis (sign-off's `synth_cells`), 50,476 routed with the tree, repair buffers and antenna diodes, filler cells not counted | `r7` |
+| utilization | 46% at the start | 45.9% at the floorplan, 54% routed with the tree, repairs and diodes | `r7` |
+| hand-off views | LEF, models at slow and fast, SDC, rebuilt | views/, held to a fresh build by sign-off's `rebuilt`; the models padded to the block's own slack, and make check-views passes | `r7` |
 | residual read-modify-write | at most 6 cycles, odd | 5 cycles by construction, RTL assertion on the hazard | RTL |
 | control outputs after reset | never unknown | no unknown value in the four-state run | scripts/four_state.sh |
 
-These weaknesses of release 1.0 are known. The block holds no metal or Activ fill, and the kit's density deck
-fails its minimum densities (Activ 32.05% and Metal1 to Metal5 14.70 to 26.55% against 35%, TopMetal1 10.33%
-against 25%). Fill over it costs setup slack that release 1.0 does not have: 0.38 ns on its routes with the
-fill extracted as metal of VSS (runs/f1_fill_trials.rst). Its hand-off models carry no on-chip variation and
-leave out clock-gating checks, so they show more slack at the inputs than the block, up to 0.15 ns of hold at
-fast. The setup margin at slow is 0.101 ns, on a lane's window-gate enable from the scheduler's step
-register. The skew is met by buffers ahead of the early clock gates, added on the routed block, rather than
-by the tree builder. The clock tree is the tree builder's H-tree and not the eight-tap trunk of the
-architecture. The bench sees the pass lengths only through SEARCH_CYCLES, which it holds to the exact 2,798
-cycles. The grid check finds each rail's vias on Metal1 and does not follow each stack up to TopMetal1. The
-SRAMs are black boxes in DRC and LVS. The feed points for the drop check are written by `make
-power-sources` and not by the flow, so a grid change needs that target run by hand. Placed cells are 50,681
-against the planned 31,000, inside the locked ceiling of 62,000.
+## What release 1.1 changed
 
-## Release 1.1, in progress
-
-Release 1.1 keeps the RTL and the outline and closes the block with its fill. Run `r6` is its first whole
-flow, on the scripts of main (runs/r6_fill.rst). Sign-off passes on r6, but no clean `make signoff` of a
-commit has run, so release 1.1 is not yet made.
+Release 1.1 keeps release 1.0's RTL and outline and changes the back end (runs/r6_fill.rst for the first
+whole flow of it, runs/r7_release.rst for the release run).
 
 Metal fill is made by OpenROAD's `density_fill` after the first repair round and made again after each later
 round (flow/fill.tcl), with more room around the clock tree's upper levels and the nets of near-critical
-setup paths. Activ fill is added to the GDS (flow/6_3_fill.py). OpenRCX, which both the flow and sign-off
-extract with, ignores fill, so the flow extracts the fill as metal of VSS, a bound on its load, and closes
-the block on that. Sign-off's timing is therefore the block's without fill, and `make check-fill` gives
-the filled block's at every corner in both modes against the same targets. Both sets of figures are kept,
-because sign-off's is the one that the record and the release bars hold, and the fill's is the one that
-the chip will see.
+setup paths. Activ fill is added to the GDS (flow/6_3_fill.py). The flow extracts the fill as metal of VSS,
+a bound on its load, and closes the block on that. Sign-off's timing is therefore the block's without fill,
+and `make check-fill` gives the filled block's at every corner in both modes against the same targets. Both
+sets of figures are kept, because sign-off's is the one that the record and the release bars hold, and the
+fill's is the one that the chip will see.
 
-The estimates before routing now use wire RC fitted to the filled block's extraction (flow/wire_rc.tcl, from
+The estimates before routing use wire RC fitted to the filled block's extraction (flow/wire_rc.tcl, from
 scripts/rc_calibration.tcl, `make wire-rc`). On the long window nets, the global-route estimate of their
 capacitance rose from 0.60 to 0.91 of extraction (median, `make estimate-error`, r5 with the platform's RC
-against r6). r6's first extraction missed setup by 0.64 ns at one endpoint, where r5's missed by 1.32 ns
+against r6). r7's first extraction missed setup by 0.172 ns at one endpoint, where r5's missed by 1.32 ns
 with 33.6 ns of TNS. The repair rounds time the nets that they create by that estimate and swap no pins,
 since a swapped net is timed by its estimate and a trial read 0.17 ns of gain that extraction did not find.
 Each filled round's own figure then matched the next extraction to 1 ps.
 
-| figure, slow corner unless marked | r5, release 1.0, no fill | r6, filled, fill as VSS |
+The hand-off models are padded to the block's own slack at every budgeted port, with its derates and
+clock-gating checks (scripts/pad_model.tcl), and `make check-views` fails where a model shows more slack than
+`make check-ports`. On r5's unpadded models it fails 14 times.
+
+| figure, slow corner unless marked | r5, release 1.0, no fill | r7, release 1.1, fill as VSS |
 |---|---|---|
 | setup WNS, `func` | +0.101 ns | +0.133 ns |
 | hold WNS, slow and fast | +0.145, +0.050 ns | +0.139, +0.051 ns |
-| metal fill | none | 882,561 shapes on Metal1 to Metal5 and TopMetal1 |
+| density, Activ / Metal1 to Metal5 / TopMetal1 | 32.05% / 14.70 to 26.55% / 10.33%, minimums failed | 36.41% / 36.07 to 48.68% / 50.07%, every rule met |
+| metal fill | none | 882,611 shapes on Metal1 to Metal5 and TopMetal1 |
 | Activ fill | none | 15,699 squares, 4.35% of the die |
 | setup WNS at typical and fast, `func` | +2.356, +3.325 ns | +2.395, +3.331 ns |
 | setup WNS in `shift`, slow | +11.99 ns | +12.37 ns |
@@ -128,20 +116,29 @@ Each filled round's own figure then matched the next extraction to 1 ps.
 | clock skew over all sinks, slow / typical / fast | 0.462 / 0.321 / 0.254 ns | 0.387 / 0.228 / 0.169 ns |
 | clock skew in the worst third, slow | 0.447 ns | 0.353 ns (middle) |
 | clock insertion delay, slow | 2.836 to 3.298 ns | 2.949 to 3.336 ns |
-| port budgets, least setup and hold slack (check-ports) | 0.583 ns, 0.129 ns | 0.642 ns, 0.095 ns |
+| port budgets, least setup and hold slack (check-ports) | 0.583 ns, 0.129 ns | 0.642 ns, 0.098 ns |
+| static IR drop, VDD / VSS | 0.063% / 0.061% | 0.066% / 0.075% |
+| power at typical | 79.9 mW | 80.32 mW |
 | cells without filler cells | 50,681 | 50,476 |
 
-r5's figures are sign-off's, on the block without fill. r6's are the flow's final stage and the own checks
-(`make check-fill`, `make check-window`, `make clock-skew`, `make check-ports`), all with the fill extracted as
-metal of VSS; each passes on r6, as do `make check-scan`, `make check-views`, `make density` and `make
-check-floorplan`. `signoff run --record` on r6 gives SIGNOFF PASS (29 checks), with DRC and LVS on the filled
-GDS; its own timing, without the fill, reads setup +0.348 ns at slow and hold +0.041 ns at fast, and its
-figures are now runs/signoff.csv. r6 is not release 1.1: its tree changed while it ran, and no clean `make
-signoff` of a commit has been run.
+r5's figures are sign-off's, on the block without fill; r7's are the final stage and the own checks, with the
+fill.
 
-The hand-off models are now padded to the block's own slack at every budgeted port, with its derates and
-clock-gating checks (scripts/pad_model.tcl), and `make check-views` fails where a model shows more slack than
-`make check-ports`. On r5's unpadded models it fails 14 times.
+These weaknesses of release 1.1 are known. OpenRCX has no model of floating fill, so the fill is timed as
+metal of VSS, a pessimistic bound, and sign-off's own timing leaves the fill out. The metal fill keeps no
+distance to the die's outline, so the chip must keep each layer's filler spacing from the block's edge
+(doc/integration.rst, Fill). The global-route estimates still overestimate short nets, and the second
+reading of the SPEF in each repair round gives split clock nets their whole old wire (a pessimistic figure
+for a few leaf nets). The fast model's `smp_ready` shows 2.4 ns less setup slack than the block, untraced
+and on the safe side. Synthesis is not repeatable byte for byte: r7's netlist gave 9 constant buffers'
+outputs in another order than r6's (runs/r7_release.rst). The setup margin with the fill is 0.133 ns at slow,
+on a clock gate's enable. The skew is met by buffers ahead of the early clock gates, added on the routed
+block, rather than by the tree builder. The clock tree is the tree builder's H-tree and not the eight-tap
+trunk of the architecture. The bench sees the pass lengths only through SEARCH_CYCLES, which it holds to the
+exact 2,798 cycles. The grid check finds each rail's vias on Metal1 and does not follow each stack up to
+TopMetal1. The SRAMs are black boxes in DRC and LVS. The feed points for the drop check are written by `make
+power-sources` and not by the flow, so a grid change needs that target run by hand. Placed cells are 50,476
+against the planned 31,000, inside the locked ceiling of 62,000.
 
 ## Building and testing
 
