@@ -145,12 +145,15 @@ no lock folder beside it.
 Release bars
 ------------
 
-``signoff run signoff/orangite_mud.toml --release -j 5 --out build/signoff/release``, the command of ``make
-release-run`` with its own output folder and fewer cores, ran on r7's build beside the recording run, from
-23:58 to 00:35 UTC, and reads SIGNOFF PASS (30 checks pass, the record's among them; lock, frozen, levels and
-faults not applicable). Its record check compared r7's figures with runs/signoff.csv as committed from r6,
-before the recording run rewrote that file; the figures are the same to the record's precision (setup +0.348
-ns, hold +0.041 ns, power 80.32 mW, cell area 991,880 um2, wire length 3,601,300 um), so the bars would read
-alike against the new record. At a release of over 10,000 cells sign-off leaves the kit's extra DRC rules out
-(1,951 s for the main rules); the recording run ran them. ``signoff lock`` in a working copy of 8f284e4 gives
-LOCK PASS.
+``make release-run`` (``signoff run signoff/orangite_mud.toml --release -j 14``) ran on r7's build after the
+recording run, from 01:27 to 02:00 UTC (33 minutes), against the record that it had just written, and reads
+SIGNOFF PASS: 30 checks pass, the record's 17 items among them, and lock, frozen, levels and faults are not
+applicable. At a release of over 10,000 cells sign-off leaves the kit's extra DRC rules out (1,945 s for the
+main rules on the filled GDS); the recording run ran them. LVS passed again, 12 of 12.
+
+An earlier run of the same bars, ``signoff run signoff/orangite_mud.toml --release -j 5 --out
+build/signoff/release``, ran beside the recording run from 23:58 to 00:35 UTC and also read SIGNOFF PASS (30
+checks). Its record check compared r7's figures with runs/signoff.csv as committed from r6, before the
+recording run rewrote that file.
+
+``signoff lock`` in a working copy of 8f284e4 gives LOCK PASS (0 of 1 locked files missing or changed).
