@@ -81,11 +81,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Asynchronous resets
-# rst_n and presetn are asserted at any time and released through reset synchronizers. The input delay only gives
-# their paths a clock.
+# rst_n and presetn are asserted and released at any time. Each clears the two flip-flops of the reset synchronizer
+# of its own domain, u_core_reset on clk and u_apb_reset on pclk, which release the domain on the second edge after
+# the rise. rst_n also reaches the APB side as data, at the first stage of u_core_running, a two-stage synchronizer
+# on pclk; no other pclk register reads it. The input delay only gives these paths a clock.
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$apb 0.0 [get_ports presetn]
-# Reset paths keep the 8 ns bound of the crossings.
+# Reset paths keep the 8 ns bound of the crossings: recovery at the synchronizers' clear pins, and setup at the
+# first stage of u_core_running, which then settles within one pclk cycle.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Their hold is void because the assertion has no clock, and the bound above is kept.
 set_false_path -hold -from [get_ports {rst_n presetn}]

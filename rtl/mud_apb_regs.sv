@@ -100,16 +100,17 @@ module mud_apb_regs #(
   wire  [255:0] doppler;
   logic [31:0] estimate_half;
 
-  // APB side. core_running is rst_n through a pclk reset synchronizer. It falls at once in a core reset, so that
-  // an access that the reset meets completes with an error even when its acknowledge is already on its way. An
-  // access waits until the last handshake has returned to idle.
+  // APB side. core_running is rst_n through a two-stage synchronizer on pclk. Once it has fallen, an access that
+  // the core reset meets completes with an error, even when its acknowledge is already on its way. An access
+  // waits until the last handshake has returned to idle. The request that crosses to the core is the waiting
+  // flag itself, one register, so that it is never left set when the access ends.
   assign access = apb_sel & apb_enable & ~apb_ready;
   assign accept = access & ~waiting & ~acknowledge_sync & core_running;
+  assign request = waiting;
 
   always_ff @(posedge pclk or negedge apb_reset_n) begin
     if (!apb_reset_n) begin
       waiting <= 1'b0;
-      request <= 1'b0;
       apb_ready <= 1'b0;
       apb_slverr <= 1'b0;
       apb_rdata <= '0;
@@ -123,20 +124,23 @@ module mud_apb_regs #(
           apb_slverr <= 1'b1;
         end else if (accept) begin
           waiting <= 1'b1;
-          request <= 1'b1;
         end
       end else if (!core_running) begin
         waiting <= 1'b0;
-        request <= 1'b0;
         apb_ready <= 1'b1;
         apb_slverr <= 1'b1;
       end else if (acknowledge_sync) begin
         waiting <= 1'b0;
-        request <= 1'b0;
         apb_ready <= 1'b1;
         apb_slverr <= core_error;
         apb_rdata <= core_rdata;
       end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (apb_reset_n) begin
+      assert (!request || waiting) else $error("APB request raised while no access waits");
     end
   end
 

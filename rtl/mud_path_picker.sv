@@ -292,7 +292,8 @@ module mud_path_picker #(
     end
   end
 
-  // Channel-estimate writes
+  // Channel-estimate writes. The user's Doppler step is taken once, with its first path, and kept for the other
+  // three, so that a DOPPLER write during the search gives all four paths the old step or all four the new one.
   mud_clock_gate u_output_gate (
     .clk(clk),
     .enable(writing),
@@ -304,7 +305,11 @@ module mud_path_picker #(
 
   always_ff @(posedge output_clock) begin
     estimate_address <= {search_user, write_path};
-    estimate_data <= {write_energy[23:8], doppler_step, 24'd0, list_delay[write_path]};
+    estimate_data[63:48] <= write_energy[23:8];
+    if (write_path == 2'd0) begin
+      estimate_data[47:32] <= doppler_step;
+    end
+    estimate_data[31:0] <= {24'd0, list_delay[write_path]};
     energy_sum <= (write_path == 2'd0 ? 18'd0 : energy_sum) + 18'(write_energy[23:8]);
   end
 

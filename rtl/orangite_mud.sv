@@ -187,12 +187,14 @@ module orangite_mud #(
     .reset_n_out(apb_reset_n)
   );
 
-  // Core reset as the APB side sees it
-  mud_reset_sync u_core_running (
+  // Core reset as the APB side sees it: rst_n taken as data by a two-stage synchronizer on pclk, so that every
+  // APB-side register reads one synchronous sample of it, in its fall as in its rise. It has no reset of its
+  // own, so that it follows rst_n through an APB reset.
+  mud_sync u_core_running (
     .clk(pclk),
-    .reset_n_in(rst_n),
-    .test_mode(test_mode),
-    .reset_n_out(core_running)
+    .reset_n(1'b1),
+    .d(rst_n),
+    .q(core_running)
   );
 
   // APB slave and registers

@@ -42,10 +42,17 @@ reason = "registers are 32-bit words, so the two low bits of the APB byte addres
 
 # Clock-domain crossings
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_core_running.*"]
+modes = ["func"]
+reason = "the APB side reads the core reset as data, in its fall as in its rise, only through u_core_running, a mud_sync on pclk"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through mud_reset_sync in each domain that uses them"
+reason = "both resets are asserted asynchronously and cleared at the flip-flops of mud_reset_sync, which releases each in its own domain"
 
 [[crossing]]
 scheme = "other"
@@ -55,8 +62,8 @@ reason = "in scan shift test_mode takes both resets straight from the pins, and 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request", "u_apb.acknowledge", "u_apb.irq_level"]
-reason = "the APB handshake's request and acknowledge, and the interrupt level, each through mud_sync"
+from = ["u_apb.waiting", "u_apb.acknowledge", "u_apb.irq_level"]
+reason = "the APB handshake's request (the APB side's waiting flag) and acknowledge, and the interrupt level, each through mud_sync"
 
 [[crossing]]
 scheme = "qualified"
