@@ -48,8 +48,8 @@ Sample stream
 -------------
 
 A beat is transferred in a ``clk`` cycle in which ``smp_valid`` and ``smp_ready`` are both high.
-``smp_ready`` is high only in the load phase, and is low in idle, in every other phase and while
-``rst_n`` is asserted. ``smp_data`` and ``smp_first`` are read only in a transfer cycle.
+``smp_ready`` is high in every cycle of the load phase, and is low in idle, in every other phase and
+while ``rst_n`` is asserted. ``smp_data`` and ``smp_first`` are read only in a transfer cycle.
 
 A load begins at a beat with ``smp_first``. Beats that arrive in the load phase ahead of such a beat are
 taken and dropped. From the ``smp_first`` beat on, 4,096 beats are stored, beat ``i`` holding samples
@@ -62,7 +62,8 @@ Soft symbols
 
 A symbol is transferred in a ``clk`` cycle in which ``sym_valid`` and ``sym_ready`` are both high. While
 ``sym_valid`` is high and ``sym_ready`` low, ``sym_data``, ``sym_user`` and ``sym_index`` hold. For each user,
-in rank order, the block sends symbols 0 to 14 in order. The block waits for the 15th transfer before it
+in rank order, the block sends symbols 0 to 14 in order. Once high, ``sym_valid`` stays high until the
+symbol is transferred. The block waits for the 15th transfer before it
 starts the user's regeneration, so back-pressure delays the frame and loses nothing. ``sym_valid`` is low
 while ``rst_n`` is asserted.
 
@@ -77,7 +78,8 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are byte addresses. Bits 1:0 of ``apb_addr`` are ignored, and an address that matches no
-register completes with ``apb_slverr`` and no effect. Reserved bits read as 0 and ignore writes. All
+register completes with ``apb_slverr`` and no effect. A write to an RO register completes normally and
+changes nothing. Reserved bits read as 0 and ignore writes. All
 registers are reset by ``rst_n`` only.
 
 ========  =================  ====  ==========  =============================================================
@@ -98,14 +100,17 @@ address   register           type  reset       fields
 0x804+8w  ``ESTIMATE[w]``    RW    x           bits 63:32 of channel-estimate word ``w``, idle only
 ========  =================  ====  ==========  =============================================================
 
-``FRAME_CYCLES`` counts from the cycle in which the load takes its ``smp_first`` beat to the cycle in which
-``frame_done`` is set. ``SEARCH_CYCLES`` is, over the searched users, the largest number of cycles from a
-user's first residual read request to the picker's last channel-estimate write request for that user.
-Both are updated when a frame ends. ``apb_irq`` is high while ``EVENTS.frame_done`` and
-``CTRL.irq_enable`` are both set. It follows them through a synchronizer, two or three ``pclk`` cycles later.
+``FRAME_CYCLES`` counts the cycles from the one in which the load takes the ``smp_first`` beat that began
+the stored frame (after a restart, the restarting beat) to the one in which ``frame_done`` is set, both
+included, and holds at 0xFFFFFF. ``SEARCH_CYCLES`` is, over the searched users, the largest number of
+cycles from a user's first residual read request to the picker's last channel-estimate write request for
+that user. It is 0 after a frame that searches no user. Both are updated when a frame ends. ``apb_irq`` is
+high while ``EVENTS.frame_done`` and ``CTRL.irq_enable`` are both set. It changes at the second ``pclk``
+rising edge after the ``clk`` edge that follows a change of either bit, which at the functional clocks is
+the second or third ``pclk`` edge after the change.
 
-``USER_MASK`` is sampled when the search phase starts. ``DOPPLER[u]`` is read when the picker writes user
-``u``'s paths. Software should write both in idle or while the load phase runs. Writes at other times
+``USER_MASK`` is sampled when the search phase starts. ``DOPPLER[u]`` is read once, when the picker writes
+user ``u``'s first path, and the user's four paths take that step. Software should write both in idle or while the load phase runs. Writes at other times
 take effect from the next frame, except that a ``DOPPLER`` write during the search may or may not reach
 the frame being searched.
 
@@ -127,8 +132,9 @@ contents through either reset.
 
 Each reset must be held low for at least 4 ``pclk`` periods and 4 ``clk`` periods, which is 80 ns at the
 functional clocks and 160 ns in scan shift. That is long enough for every synchronizer and both halves of
-the handshake to clear. The APB side also takes ``rst_n`` through a reset synchronizer of its own, so it
-knows at once when the core enters reset and two ``pclk`` cycles after it leaves.
+the handshake to clear. The APB side also takes ``rst_n`` through a two-stage synchronizer on ``pclk``, so
+it knows that the core has entered or left reset at the second ``pclk`` rising edge after ``rst_n`` falls
+or rises.
 
 Resets meeting requests
 -----------------------
@@ -138,9 +144,12 @@ case                                                   outcome
 =====================================================  ==============================================================
 ``rst_n`` low, ``presetn`` high, APB access starts     completes with ``apb_slverr``, no effect
 ``rst_n`` rises, an access starts within 4 ``pclk``    may complete with ``apb_slverr`` (no effect) or normally; an
-cycles                                                 access in the first ``pclk`` cycle always gets ``apb_slverr``
-``rst_n`` falls during an APB access                   completes with ``apb_slverr``; a register write is lost to the
-                                                       reset; a memory write may or may not have been made
+cycles                                                 access whose SETUP phase ends at the first ``pclk`` rising edge
+                                                       after the rise always gets ``apb_slverr``
+``rst_n`` falls during an APB access, more than 3      completes with ``apb_slverr``; a register write is lost to the
+``pclk`` cycles before it ends                         reset; a memory write may or may not have been made
+``rst_n`` falls in the last 3 ``pclk`` cycles of an    may complete normally; a register write is lost to the reset
+APB access                                             either way
 ``rst_n`` alone in mid-frame                           the frame is abandoned, the core goes to idle with ``run``
                                                        clear, ``smp_ready`` and ``sym_valid`` low; memories keep
                                                        their contents
@@ -150,11 +159,11 @@ cycles                                                 access in the first ``pcl
                                                        ``apb_irq`` are low until the APB side is out of reset
 ``presetn`` falls during an APB access                 the access is abandoned; a write that had reached the core
                                                        may take effect
-``presetn`` rises, an access starts in the first       held with ``apb_ready`` low for a few cycles, then completes
-cycle                                                  normally
+``presetn`` rises, an access starts in the first       held until the APB side leaves reset, two ``pclk`` edges after
+cycle                                                  the rise, then served as any access
 both resets together                                   as both above; after release the block is idle
-both resets rise together, an access starts in the     held with ``apb_ready`` low for a few cycles, then completes
-first cycle                                            normally
+both resets rise together, an access starts in the     held until the APB side leaves reset, two ``pclk`` edges after
+first cycle                                            the rise, then served as any access
 =====================================================  ==============================================================
 
 Requests meeting each other

@@ -5,7 +5,7 @@ Orangite-MUD is the multiuser detector of the gateway modem. Up to 16 seabed nod
 spread by its own 255-chip Gold code. The block takes one frame of 8,192 complex samples from the receive
 front end, searches every active user's code over 256 delays, keeps four paths per user, and then takes
 the users one at a time, strongest first. For each user it combines the four paths into 15 soft symbols
-and subtracts the user's regenerated signal from the stored frame, so that the weaker users are detected
+and subtracts the user's regenerated signal from the stored frame, so that each weaker user is combined
 against less interference (successive interference cancellation).
 
 The block is one flat level, ``orangite_mud``, in IHP SG13G2. The core clock ``clk`` runs at 115 MHz at the
@@ -41,11 +41,13 @@ The scheduler runs the frame in these phases.
 1. Load. 4,096 beats are written into the residual buffer, starting at a beat marked by ``smp_first``.
 2. Search. Each user in the user mask is searched, in ascending user number, over delays 0 to 255 on the
    frame as loaded. The path picker keeps each user's four paths and writes them to the channel estimates.
+   Because no user has been cancelled when it is searched, a user more than about 10 dB below a stronger
+   one can lose its paths to that user's cross-correlation (Orangite-MUD design review, item S2).
 3. Rank. The searched users are ordered by energy.
 4. Detect. For each user in rank order: four combining passes, one per path, then 15 soft symbols on
    the ``sym_`` port, then four regeneration passes that subtract the user's signal from the residual.
 5. Done. The frame-done event is raised, and the scheduler returns to load, or to idle when the run bit
-   is clear.
+   is clear. Done lasts one cycle, and with run set ``smp_ready`` is high from the next cycle.
 
 The residual buffer holds the frame from load to the end of detection, and every combining pass reads it
 as the regeneration passes of the stronger users have left it.
@@ -98,8 +100,9 @@ run whose peak is at least 7 delays away, and the peak and three more members of
 stronger than ``d``. Such a delay can never be among the four, so the picker drops it without waiting for
 the peak. The decided members enter a list of four, sorted by strength, which a weaker member cannot enter.
 
-Each path is written to the channel estimates with its delay, a gain of zero, the user's Doppler step
-from the APB register at that time, and the energy bits 23:8. Users are ranked by the sum of their four
+Each path is written to the channel estimates with its delay, a gain of zero, the user's Doppler step,
+and the energy bits 23:8. The step is read from the APB register once, when the user's first path is
+written, so the four paths always share one step. Users are ranked by the sum of their four
 stored 16-bit energies, the larger first, and the lower user number first at equal sums.
 
 Doppler phasor
@@ -134,8 +137,8 @@ in 34-bit sums that start at zero for every user. ``Z(0)`` is never negative.
 Soft symbols and decisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Users arrive 18 dB apart, and ``Z`` grows with the square of the amplitude, so each user is scaled by its
-own shift. Let ``bits(v)`` be the number of bits of ``v >= 0`` (``bits(0) = 0``), and
+Users arrive at different powers, and ``Z`` grows with the square of the amplitude, so each user is scaled
+by its own shift. Let ``bits(v)`` be the number of bits of ``v >= 0`` (``bits(0) = 0``), and
 ``k = max(0, bits(Z(0)) - 7)``. The soft symbol is ``v(s) = sat_8(Z(s))`` for ``k = 0``, and
 ``v(s) = sat_8(round_k(Z(s)))`` otherwise. The pilot's soft value thus lies in 64 to 127 for every user
 whose ``Z(0)`` is at least 64. The decision of symbol ``s`` is the sign of the unrounded ``Z(s)``, and a
@@ -241,7 +244,8 @@ Lane 0 is never late. Lanes 1 to 5 are gated off. The combiner takes lane 0's tr
 
 The lane count follows the sizing rule, which takes the count from 6 to 9 whose cell count comes nearest
 the planned 31,000 cells. The trial synthesis gave 44,030 cells at 8 lanes, about 2,090 of them a lane,
-so 6 lanes (about 39,900) is the nearest. The search-time limit scales with the lane count.
+so 6 lanes (about 39,900) is the nearest. At other lane counts the limit is the pass plan's read cycles
+plus the same 32 cycles (1,913 at 9 lanes).
 
 Pipeline and timing budget
 --------------------------
