@@ -135,9 +135,14 @@ early: $(BUILD)/3_3_detail_place.odb
 
 # No control output unknown after reset, in a four-state simulation
 four-state:
-	bash scripts/four_state.sh
+	bash scripts/own_bench.sh four_state
 
-test: model-test four-state bench-test
+# rst_n meeting a waiting APB write whose request flop misses the reset edge
+.PHONY: reset-race
+reset-race:
+	bash scripts/own_bench.sh reset_race
+
+test: model-test four-state reset-race bench-test
 
 # What CI runs on every landing
 ci: test early check-floorplan
@@ -315,7 +320,8 @@ check-views: $(COMMITTED) doc/integration.rst scripts/check_views.tcl scripts/mo
 
 # Full sign-off from a clean checkout: every stage to GDS and the views, then the sign-off command beside the own
 # checks, each run whatever the others found, ending on their joint verdict
-OWN_CHECKS := check-scan clock-skew check-window check-ports check-fill density check-views four-state check-floorplan
+OWN_CHECKS := check-scan clock-skew check-window check-ports check-fill density check-views four-state reset-race \
+	check-floorplan
 .PHONY: signoff own-checks
 signoff: gds views
 	$(MAKE) --no-print-directory -k -j 2 signoff-run own-checks

@@ -1209,6 +1209,7 @@ module orangite_mud_tb;
     int unsigned search_cycles;
     int resume;
     int cycles;
+    int completed;
     bit error;
     bit required;
 
@@ -1321,6 +1322,7 @@ module orangite_mud_tb;
     write_register(DOPPLER_ADDRESS + 12'(4 * spare_user), 32'h0000_0123);
     cycles = apb_cycles;
     code_word = spare_code;
+    completed = 0;
     for (int k = 0; k <= cycles + 2; k++) begin
       for (int memory = 0; memory < 2; memory++) begin
         logic [15:0] value;
@@ -1336,12 +1338,14 @@ module orangite_mud_tb;
           end
         join
 
-        // slverr is required where rst_n fell before the edge that raised apb_ready
-        required = apb_ready_edge == 0 || core_reset_time < apb_ready_edge;
+        // The APB side learns of rst_n through two pclk stages, so a fall in the last three pclk cycles of the
+        // access (the last one with apb_ready high) may let it complete normally. An earlier fall must give slverr.
+        required = apb_ready_edge == 0 || core_reset_time < apb_ready_edge - 2.0 * PCLK_PERIOD;
         if (apb_abandoned || (required && !apb_error)) begin
           fail($sformatf("APB write of 0x%03h, rst_n fell %0.1f ns before apb_ready rose: slverr %0d, abandoned %0d",
                          address, apb_ready_edge - core_reset_time, apb_error, apb_abandoned));
         end
+        completed += !apb_error;
         wait_pclk(6);
         expect_register(USER_MASK_ADDRESS, 0, "USER_MASK written while rst_n fell");
         if (memory != 0) begin
@@ -1355,6 +1359,7 @@ module orangite_mud_tb;
       end
     end
     expect_reset_values("after rst_n during APB writes");
+    $display("%0d of %0d APB writes met by rst_n completed without slverr", completed, 2 * (cycles + 3));
 
     code_access_after_search_reset();
   endtask
@@ -1420,6 +1425,166 @@ module orangite_mud_tb;
       expect_register(CODE_ADDRESS + 12'(4 * w), {16'h0, code_image[w]}, "CODE word after accesses right after rst_n");
     end
     $display("%0d of 8 CODE accesses right after rst_n in the search phase were served", served);
+  endtask
+
+  // DOPPLER write moved across the picker's writes of one user
+  //
+  // The write's setup edge is measured in clk cycles from the 4,096th transfer. The last beat is held back for
+  // up to 22 cycles, which picks the phase of that transfer against pclk, so that a pclk edge falls within 0.05
+  // cycles of the target. A write needs about 13 cycles to reach the core, and the picker's last write comes
+  // SEARCH_EXACT cycles after the first read, so the range covers the picker's four writes with some to spare.
+  localparam real SWEEP_FIRST = real'(SEARCH_EXACT + 11);
+  localparam real SWEEP_LAST = real'(SEARCH_EXACT + 19);
+  localparam real SWEEP_STEP = 0.9;
+
+  task automatic doppler_sweep_frame(int user, logic [15:0] step_old, logic [15:0] step_new, real target,
+                                     output real offset, output bit took_new);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] status;
+    logic [15:0] steps [4];
+    logic [63:0] expected;
+    real edge_time;
+    real period;
+    real setup_edge;
+    real miss;
+    real best;
+    int loads;
+    int hold;
+    int cycles;
+    int polls;
+    int unsigned edge_cycle;
+
+    activity = $sformatf("DOPPLER sweep, frame for a write %0.2f cycles after the load", target);
+    write_register(USER_MASK_ADDRESS, 32'(1) << user);
+    write_register(DOPPLER_ADDRESS + 12'(4 * user), {16'h0, step_old});
+    loads = last_beat_cycles.size();
+    segment_queue.push_back(segment_t'{0, 0, BEATS - 2});
+    start_run(1);
+    cycles = 0;
+    while (segment_active || segment_queue.size() != 0 || beat != BEATS - 1) begin
+      @(posedge clk_tick);
+      cycles++;
+      if (cycles > 2 * BEATS) begin
+        fail("the load did not take 4,095 beats");
+        return;
+      end
+    end
+
+    // hold that puts a pclk edge nearest the target
+    period = $realtime;
+    wait_clk(1);
+    period = $realtime - period;
+    edge_cycle = core_cycle;
+    edge_time = $realtime - TICK_DELAY;
+    best = PCLK_PERIOD;
+    hold = 0;
+    for (int h = 0; h < 23; h++) begin
+      setup_edge = edge_time + (h + 2 + target) * period - last_pclk_rise;
+      miss = setup_edge - PCLK_PERIOD * $floor(setup_edge / PCLK_PERIOD + 0.5);
+      if (miss < 0) begin
+        miss = -miss;
+      end
+      if (miss < best) begin
+        best = miss;
+        hold = h;
+      end
+    end
+
+    // last beat, offered at the tick after the push and taken at the edge after that
+    wait_clk(hold);
+    #(2.0);
+    segment_queue.push_back(segment_t'{0, BEATS - 1, BEATS - 1});
+    cycles = 0;
+    while (last_beat_cycles.size() == loads) begin
+      @(posedge clk_tick);
+      cycles++;
+      if (cycles > 100) begin
+        fail("the 4,096th beat was not taken");
+        return;
+      end
+    end
+    edge_time += (last_beat_cycles[loads] - edge_cycle) * period;
+    setup_edge = edge_time + target * period - last_pclk_rise;
+    setup_edge = last_pclk_rise + PCLK_PERIOD * $floor(setup_edge / PCLK_PERIOD + 0.5);
+    offset = (setup_edge - edge_time) / period;
+
+    // setup phase driven in the pclk cycle before its edge
+    #(setup_edge - PCLK_PERIOD + 2.0 - $realtime);
+    write_register(DOPPLER_ADDRESS + 12'(4 * user), {16'h0, step_new}, 1);
+
+    // frame abandoned once the search is over
+    polls = 0;
+    do begin
+      read_register(STATUS_ADDRESS, status);
+      polls++;
+      if (polls > 500) begin
+        fail($sformatf("the search did not end, STATUS reads 0x%08h", status));
+        return;
+      end
+    end while (status[6:4] <= 2);
+    pulse_core_reset(reset_length);
+    wait (rst_n);
+    wait_pclk(6);
+
+    // four paths with one step, and the picker's delay and energy
+    for (int p = 0; p < 4; p++) begin
+      read_register(ESTIMATE_ADDRESS + 12'(8 * (4 * user + p)), low);
+      read_register(ESTIMATE_ADDRESS + 12'(8 * (4 * user + p) + 4), high);
+      expected = case_estimates[4 * user + p];
+      steps[p] = high[15:0];
+      if (low[7:0] !== expected[7:0] || high[31:16] !== expected[63:48]) begin
+        fail($sformatf("user %0d path %0d after a DOPPLER write in the search: delay %0d, energy 0x%04h, expected %0d, 0x%04h",
+                       user, p, low[7:0], high[31:16], expected[7:0], expected[63:48]));
+      end
+    end
+    if (steps[0] !== steps[1] || steps[0] !== steps[2] || steps[0] !== steps[3]
+        || (steps[0] !== step_old && steps[0] !== step_new)) begin
+      fail($sformatf("DOPPLER[%0d] written %0.2f cycles after the load: the four paths hold steps 0x%04h 0x%04h 0x%04h 0x%04h, expected all 0x%04h or all 0x%04h",
+                     user, offset, steps[0], steps[1], steps[2], steps[3], step_old, step_new));
+    end
+    took_new = steps[0] === step_new;
+  endtask
+
+  task automatic doppler_sweep();
+    real last_offset;
+    real offset;
+    int user;
+    int frames;
+    int took_new_count;
+    logic [15:0] step_old;
+    logic [15:0] step_new;
+    bit took_new;
+
+    load_case("doppler", 1);
+    program_codes();
+    user = 0;
+    while (!case_mask[user]) begin
+      user++;
+    end
+    step_old = case_setup[1 + user];
+    step_new = step_old ^ 16'h5A3C;
+    frames = 0;
+    took_new_count = 0;
+    last_offset = SWEEP_FIRST - SWEEP_STEP;
+    for (real target = SWEEP_FIRST; target < SWEEP_LAST + SWEEP_STEP; target += SWEEP_STEP) begin
+      doppler_sweep_frame(user, step_old, step_new, target, offset, took_new);
+      $display("DOPPLER sweep: setup edge %0.2f cycles after the load, %s step", offset, took_new ? "new" : "old");
+
+      // Steps under a cycle apart put the write into the core in every cycle of the range.
+      if (offset - last_offset >= 1.0) begin
+        fail($sformatf("the DOPPLER sweep went from %0.2f to %0.2f cycles", last_offset, offset));
+      end
+      last_offset = offset;
+      frames++;
+      took_new_count += took_new;
+    end
+    if (took_new_count == 0 || took_new_count == frames) begin
+      fail($sformatf("every DOPPLER write of the sweep gave the %s step, so it missed the picker's writes",
+                     took_new_count == 0 ? "old" : "new"));
+    end
+    $display("DOPPLER sweep: %0d frames from %0.0f to %0.0f cycles after the load, %0d with the new step", frames,
+             SWEEP_FIRST, SWEEP_LAST, took_new_count);
   endtask
 
   task automatic test_reset_apb();
@@ -1720,7 +1885,7 @@ module orangite_mud_tb;
       "sixteen": watchdog = 3.0e6;
       "edges": watchdog = 1.6e6;
       "neighbours": watchdog = 1.6e6;
-      "doppler": watchdog = 1.6e6;
+      "doppler": watchdog = 2.4e6;
       "reset_core": watchdog = 2.0e6;
       default: watchdog = 1.0e6;
     endcase
@@ -1767,6 +1932,7 @@ module orangite_mud_tb;
         test_case("doppler", 0, 0, 0);
         test_case("residues", 0, 0, 0, 2);
         test_case("late_lanes", 0, 0, 0, 3);
+        doppler_sweep();
       end
       "corner": test_case("corner", 0, 0, 0);
       "reset_core": test_reset_core();

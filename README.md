@@ -76,7 +76,7 @@ extracted as metal of VSS (a bound on its load), against the same targets. Both 
 | utilization | 46% at the start | 45.9% at the floorplan, 54% routed with the tree, repairs and diodes | `r7` |
 | hand-off views | LEF, models at slow and fast, SDC, rebuilt | views/, held to a fresh build by sign-off's `rebuilt`; the models padded to the block's own slack, and make check-views passes | `r7` |
 | residual read-modify-write | at most 6 cycles, odd | 5 cycles by construction, RTL assertion on the hazard | RTL |
-| control outputs after reset | never unknown | no unknown value in the four-state run | scripts/four_state.sh |
+| control outputs after reset | never unknown | no unknown value in the four-state run | scripts/own_bench.sh four_state |
 
 ## What release 1.1 changed
 
@@ -152,7 +152,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's tests (tests/test_model.py), the four-state simulation of the control outputs after
-reset (scripts/four_state.sh), `signoff run signoff/orangite_mud.toml --only
+reset (scripts/own_bench.sh four_state), the simulation of a core reset that meets a waiting APB write
+whose request is made to miss the reset edge (scripts/own_bench.sh reset_race), `signoff run signoff/orangite_mud.toml --only
 lock,design,bench,coverage,mutants`, the flow through detailed placement (every stage stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run
 --early` on the placed database, and the floorplan check (scripts/check_floorplan.py).
