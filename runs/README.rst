@@ -29,6 +29,7 @@ r5      signoff     +0.101    0         +0.145    0         0      3.770 (die)  
 f1      routed      -0.038    -0.038    +0.187    0         0      3.770 (die)   f1_fill_trials.rst
 r6      signoff     +0.133    0         +0.139    0         0      3.770 (die)   r6_fill.rst
 r7      signoff     +0.133    0         +0.139    0         0      3.770 (die)   r7_release.rst
+b4      bench       --        --        --        --        --     --            b4_rtl_repairs.rst
 ======  ==========  ========  ========  ========  ========  =====  ============  ==========================
 
 The placements p1 to p3 ran the same flow (make reports) on 8 threads in about 9 minutes, with a core of
