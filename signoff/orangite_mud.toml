@@ -62,7 +62,7 @@ reason = "in scan shift test_mode takes both resets straight from the pins, and 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.waiting", "u_apb.acknowledge", "u_apb.irq_level"]
+from = ["u_apb.waiting_reg", "u_apb.acknowledge", "u_apb.irq_level"]
 reason = "the APB handshake's request (the APB side's waiting flag) and acknowledge, and the interrupt level, each through mud_sync"
 
 [[crossing]]
