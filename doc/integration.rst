@@ -6,9 +6,10 @@ strip between the receive front end to the south and the modem controller to the
 what the chip's floorplan, clock tree, power grid and timing need from the block, and how the hand-off views
 were made and tried.
 
-These notes are those of release 1.1, commit 8f284e4 as run r7 built it from a clean checkout: release 1.0's
-RTL and outline closed with its fill. Its figures and the committed views are r7's. Release 1.0 is commit
-e060eab, built by run r5 without fill, and its own notes and views are those of that commit. Figures
+These notes are those of release 1.2, commit f65653f as run r8 built it from a clean checkout: the repaired
+RTL in release 1.1's outline, closed with its fill. Its figures and the committed views are r8's. Releases 1.0
+(commit e060eab, run r5, without fill) and 1.1 (commit 8f284e4, run r7) have their own notes and views at
+their commits. Figures
 from other runs name their run, such as r2, the earlier 8-lane build.
 
 Outline and pins
@@ -84,8 +85,8 @@ Resets
 ``rst_n`` resets the core domain and ``presetn`` the APB side. Both are active low, asserted asynchronously,
 and released through a two-stage synchronizer in their own domain, so the chip may release them at any time.
 Each must be held low for at least 4 ``clk`` periods and 4 ``pclk`` periods, which is 80 ns at the functional
-clocks and 160 ns in scan shift. The block's constraints bound the paths from either reset pin to its first
-registers at 8 ns. What a reset of one domain alone does is given in the Orangite-MUD interface
+clocks and 160 ns in scan shift. The APB side also reads ``rst_n``, through a two-stage synchronizer on
+``pclk``. The block's constraints bound the paths from either reset pin to its first registers at 8 ns. What a reset of one domain alone does is given in the Orangite-MUD interface
 specification, sections Reset and Resets meeting requests.
 
 Scan
@@ -126,9 +127,9 @@ those crossings, 235 for ``VDD`` and 240 for ``VSS`` (scripts/power_sources.py, 
 crossings, needs the drop rechecked.
 
 The static drop is limited to 3% of the supply per rail over the chip and the block together, since their
-drops add. Inside the block, with the bench's workload activity at the typical corner (80.32 mW), it is
-0.066% on ``VDD`` (0.79 mV) and 0.075% on ``VSS`` (0.90 mV) (r7). The block thus takes a
-fortieth of the limit, and the chip's grid from the pads to the crossings may drop the remaining 2.92%.
+drops add. Inside the block, with the bench's workload activity at the typical corner (79.22 mW), it is
+0.054% on ``VDD`` (0.65 mV) and 0.062% on ``VSS`` (0.74 mV) (r8). The block thus takes about a
+fiftieth of the limit, and the chip's grid from the pads to the crossings may drop the remaining 2.93%.
 
 The chip's TopMetal2 straps over the block must keep the kit's rule TM2.bR (IHP SG13G2 layout rules, section
 5.25 TopMetal2): two TopMetal2 lines at least 5.0 um apart where one of them is wider than 5.0 um and they
@@ -173,20 +174,20 @@ tree (every clock net whose loads are clock buffers or gates) and the nets of ev
 0.5 ns of slack at the slow corner therefore keep 2 um of room on their own layer and 1 um over and under
 them on the next layers.
 
-The kit's density deck (``make density``) on r7's GDS reads these figures over the die (3.77 mm2). No 800 um
+The kit's density deck (``make density``) on r8's GDS reads these figures over the die (3.77 mm2). No 800 um
 window falls under its minimum or over its maximum on any of these layers, and no slit rule is broken
 (scripts/check_density.py, which fails on any of them and on any global minimum of these layers).
 
 =========  ==========  =======  =======  =======================================================
-layer      density     minimum  maximum  fill in r7
+layer      density     minimum  maximum  fill in r8
 =========  ==========  =======  =======  =======================================================
-Activ      36.41%      35%      55%      15,699 squares, 163,917 um2
+Activ      36.39%      35%      55%      15,699 squares, 163,917 um2
 GatPoly    23.61%      15%               none
-Metal1     42.26%      35%      60%      162,492 shapes
-Metal2     39.62%      35%      60%      214,523 shapes
-Metal3     36.07%      35%      60%      119,589 shapes
-Metal4     47.67%      35%      60%      158,219 shapes
-Metal5     48.68%      35%      60%      212,755 shapes
+Metal1     42.15%      35%      60%      163,081 shapes
+Metal2     39.72%      35%      60%      213,660 shapes
+Metal3     36.19%      35%      60%      121,539 shapes
+Metal4     47.48%      35%      60%      158,448 shapes
+Metal5     48.53%      35%      60%      212,153 shapes
 TopMetal1  50.07%      25%      70%      15,033 shapes
 TopMetal2  0%          25%      70%      none, the chip's layer
 =========  ==========  =======  =======  =======================================================
@@ -261,8 +262,10 @@ orangite_mud_fast.lib        yes        as the slow one, at the fast corner
 The models and the SDC are written from the libraries that sign-off reads: the kit's standard-cell Liberty,
 revision 0.1.4, and the kit's SRAM views (characterized at -55 C for the fast corner). The SDC names
 registers inside the block as the references of its budgets, so it records the budgets and serves the
-block's own timing, and the chip times the block through the models. The committed views are run r7's:
-its abstract and SDC equal those committed since run r4 word for word, and its padded models replaced r6's.
+block's own timing, and the chip times the block through the models. The committed views are run r8's:
+its abstract equals the one committed since run r4 word for word, its SDC differs from r7's only in the
+registers whose clock pins the budgets count from (the registers nearest each clock's mean arrival), and
+its padded models replaced r7's.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -341,7 +344,7 @@ both corners, 14 times in all, for example:
   check_views: FAIL fast sample_inputs: the model's hold slack 0.280 ns exceeds the block's own 0.129 ns at u_block/smp_data[20]
   check_views: FAIL, 14 mismatches
 
-With the padded models of run r7, the filled block of release 1.1, it reads:
+With the padded models of run r8, the filled block of release 1.2, it reads:
 
 ::
 
@@ -355,29 +358,29 @@ With the padded models of run r7, the filled block of release 1.1, it reads:
   check_views: TopMetal2: no shape; the abstract draws on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1
   check_views: slow model: setup and hold arcs at every budgeted input, a clock-to-output arc at every budgeted output
   check_views: fast model: setup and hold arcs at every budgeted input, a clock-to-output arc at every budgeted output
-  check_views: slow clk  at the pin after 0.349 ns, in the block 2.330 to 2.754 ns more, neighbours at 2.892 ns
-  check_views: slow pclk at the pin after 0.153 ns, in the block 0.668 to 0.768 ns more, neighbours at 0.871 ns
-  check_views: slow sample_inputs   50 ports, setup slack 0.642 ns, hold slack 0.467 ns, block's own 0.642 and 0.467 ns
-  check_views: slow sample_ready     1 ports, setup slack 3.239 ns, hold slack 1.186 ns, block's own 3.288 and 1.284 ns
-  check_views: slow symbol_outputs  17 ports, setup slack 3.508 ns, hold slack 0.484 ns, block's own 3.631 and 0.571 ns
-  check_views: slow symbol_ready     1 ports, setup slack 2.787 ns, hold slack 0.601 ns, block's own 2.787 and 0.601 ns
-  check_views: slow apb_inputs      47 ports, setup slack 7.296 ns, hold slack 0.702 ns, block's own 7.296 and 0.702 ns
-  check_views: slow apb_outputs     35 ports, setup slack 8.587 ns, hold slack 0.437 ns, block's own 8.598 and 0.448 ns
-  check_views: slow clk insertion delay with the driver and derates: models 2.546 to 3.259 ns, skew script 2.604 to 3.336 ns
-  check_views: fast clk  at the pin after 0.121 ns, in the block 1.086 to 1.288 ns more, neighbours at 1.308 ns
-  check_views: fast pclk at the pin after 0.058 ns, in the block 0.305 to 0.356 ns more, neighbours at 0.389 ns
-  check_views: fast sample_inputs   50 ports, setup slack 3.318 ns, hold slack 0.098 ns, block's own 3.318 and 0.098 ns
-  check_views: fast sample_ready     1 ports, setup slack 1.963 ns, hold slack 0.376 ns, block's own 4.355 and 0.418 ns
-  check_views: fast symbol_outputs  17 ports, setup slack 4.128 ns, hold slack 0.156 ns, block's own 4.181 and 0.200 ns
-  check_views: fast symbol_ready     1 ports, setup slack 3.798 ns, hold slack 0.204 ns, block's own 3.798 and 0.204 ns
-  check_views: fast apb_inputs      47 ports, setup slack 8.584 ns, hold slack 0.231 ns, block's own 8.584 and 0.231 ns
-  check_views: fast apb_outputs     35 ports, setup slack 9.079 ns, hold slack 0.148 ns, block's own 9.091 and 0.149 ns
-  check_views: fast clk insertion delay with the driver and derates: models 1.146 to 1.480 ns, skew script 1.135 to 1.470 ns
+  check_views: slow clk  at the pin after 0.343 ns, in the block 2.182 to 2.670 ns more, neighbours at 2.769 ns
+  check_views: slow pclk at the pin after 0.150 ns, in the block 0.701 to 0.745 ns more, neighbours at 0.873 ns
+  check_views: slow sample_inputs   50 ports, setup slack 0.813 ns, hold slack 0.392 ns, block's own 0.813 and 0.392 ns
+  check_views: slow sample_ready     1 ports, setup slack 3.377 ns, hold slack 1.085 ns, block's own 3.403 and 1.209 ns
+  check_views: slow symbol_outputs  17 ports, setup slack 3.531 ns, hold slack 0.467 ns, block's own 3.628 and 0.571 ns
+  check_views: slow symbol_ready     1 ports, setup slack 2.778 ns, hold slack 0.623 ns, block's own 2.778 and 0.623 ns
+  check_views: slow apb_inputs      47 ports, setup slack 7.403 ns, hold slack 0.218 ns, block's own 7.403 and 0.218 ns
+  check_views: slow apb_outputs     35 ports, setup slack 8.404 ns, hold slack 0.458 ns, block's own 8.429 and 0.459 ns
+  check_views: slow clk insertion delay with the driver and derates: models 2.399 to 3.163 ns, skew script 2.467 to 3.245 ns
+  check_views: fast clk  at the pin after 0.119 ns, in the block 0.996 to 1.245 ns more, neighbours at 1.240 ns
+  check_views: fast pclk at the pin after 0.057 ns, in the block 0.313 to 0.377 ns more, neighbours at 0.402 ns
+  check_views: fast sample_inputs   50 ports, setup slack 3.373 ns, hold slack 0.110 ns, block's own 3.373 and 0.110 ns
+  check_views: fast sample_ready     1 ports, setup slack 2.148 ns, hold slack 0.351 ns, block's own 4.390 and 0.402 ns
+  check_views: fast symbol_outputs  17 ports, setup slack 4.133 ns, hold slack 0.158 ns, block's own 4.180 and 0.203 ns
+  check_views: fast symbol_ready     1 ports, setup slack 3.796 ns, hold slack 0.215 ns, block's own 3.796 and 0.215 ns
+  check_views: fast apb_inputs      47 ports, setup slack 8.617 ns, hold slack 0.064 ns, block's own 8.617 and 0.064 ns
+  check_views: fast apb_outputs     35 ports, setup slack 9.006 ns, hold slack 0.164 ns, block's own 9.013 and 0.164 ns
+  check_views: fast clk insertion delay with the driver and derates: models 1.060 to 1.432 ns, skew script 1.054 to 1.429 ns
   check_views: PASS
 
 The first table gives each group's worst setup and hold slack from run r5's routed block, without metal fill:
 the block's own (``make check-ports``), r5's committed models as ``write_timing_model`` wrote them, and the
-padded models, both timed by ``make check-views``. The second gives r7's filled block and its padded models,
+padded models, both timed by ``make check-views``. The second gives r8's filled block and its padded models,
 which are the committed ones.
 
 ==================  ======  ===============  ==================  ==================
@@ -398,23 +401,23 @@ APB outputs         fast    9.078, 0.153 ns  9.062, 0.159 ns     9.062, 0.153 ns
 ==================  ======  ===============  ==================  ==================
 
 ==================  ======  ===============  ==================
-ports               corner  r7 block's own   r7 padded models
+ports               corner  r8 block's own   r8 padded models
 ==================  ======  ===============  ==================
-sample inputs       slow    0.642, 0.467 ns  0.642, 0.467 ns
-``sym_ready``       slow    2.787, 0.601 ns  2.787, 0.601 ns
-APB inputs          slow    7.296, 0.702 ns  7.296, 0.702 ns
-``smp_ready``       slow    3.288, 1.284 ns  3.239, 1.186 ns
-symbol outputs      slow    3.631, 0.571 ns  3.508, 0.484 ns
-APB outputs         slow    8.598, 0.448 ns  8.587, 0.437 ns
-sample inputs       fast    3.318, 0.098 ns  3.318, 0.098 ns
-``sym_ready``       fast    3.798, 0.204 ns  3.798, 0.204 ns
-APB inputs          fast    8.584, 0.231 ns  8.584, 0.231 ns
-``smp_ready``       fast    4.355, 0.418 ns  1.963, 0.376 ns
-symbol outputs      fast    4.181, 0.200 ns  4.128, 0.156 ns
-APB outputs         fast    9.091, 0.149 ns  9.079, 0.148 ns
+sample inputs       slow    0.813, 0.392 ns  0.813, 0.392 ns
+``sym_ready``       slow    2.778, 0.623 ns  2.778, 0.623 ns
+APB inputs          slow    7.403, 0.218 ns  7.403, 0.218 ns
+``smp_ready``       slow    3.403, 1.209 ns  3.377, 1.085 ns
+symbol outputs      slow    3.628, 0.571 ns  3.531, 0.467 ns
+APB outputs         slow    8.429, 0.459 ns  8.404, 0.458 ns
+sample inputs       fast    3.373, 0.110 ns  3.373, 0.110 ns
+``sym_ready``       fast    3.796, 0.215 ns  3.796, 0.215 ns
+APB inputs          fast    8.617, 0.064 ns  8.617, 0.064 ns
+``smp_ready``       fast    4.390, 0.402 ns  2.148, 0.351 ns
+symbol outputs      fast    4.180, 0.203 ns  4.133, 0.158 ns
+APB outputs         fast    9.013, 0.164 ns  9.006, 0.164 ns
 ==================  ======  ===============  ==================
 
-On r6 and r7 the fast model's ``smp_ready`` shows 2.4 ns less setup slack than the block. The cause was not
+On r6 to r8 the fast model's ``smp_ready`` shows 2.2 to 2.4 ns less setup slack than the block. The cause was not
 traced; the model errs on the safe side there.
 
 The unpadded models' extra slack at the inputs comes from the derates they leave out and from the clock gates:

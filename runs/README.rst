@@ -30,6 +30,7 @@ f1      routed      -0.038    -0.038    +0.187    0         0      3.770 (die)  
 r6      signoff     +0.133    0         +0.139    0         0      3.770 (die)   r6_fill.rst
 r7      signoff     +0.133    0         +0.139    0         0      3.770 (die)   r7_release.rst
 b4      bench       --        --        --        --        --     --            b4_rtl_repairs.rst
+r8      signoff     +0.205    0         +0.173    0         0      3.770 (die)   r8_release.rst
 ======  ==========  ========  ========  ========  ========  =====  ============  ==========================
 
 The placements p1 to p3 ran the same flow (make reports) on 8 threads in about 9 minutes, with a core of
@@ -55,3 +56,8 @@ which are those of the block without fill (runs/r6_fill.rst).
 Run r7 is release 1.1: one ``make signoff`` from a clean checkout of commit 8f284e4, with the fill extracted
 as metal of VSS in its row. Sign-off and the release bars pass on it, every own check passes, and its
 record differs from r6's only in the sixth digit of three figures (runs/r7_release.rst).
+
+Run b4 is the bench record of the two RTL repairs made after release 1.1. Run r8 is release 1.2: that RTL
+through release 1.1's flow from a clean checkout, ``make gds views`` at commit f7df7a5 and ``make signoff`` at
+f65653f, with the fill extracted as metal of VSS in its row. Sign-off and the release bars pass on it, and
+every own check passes; runs/signoff.csv holds its figures (runs/r8_release.rst).

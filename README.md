@@ -9,7 +9,7 @@ its own 50 MHz clock.
 
 ![Routed block, 3,600 x 1,047 um](doc/images/routed.png)
 
-The picture is the routed block of run `r7`, release 1.1 (make picture), with Metal4 (yellow-green, north
+The picture is the routed block of run `r8`, release 1.2 (make picture), with Metal4 (yellow-green, north
 to south) and Metal5 (red, along the strip), without the power grid and without the metal fill. The
 registers and macros are coloured by unit: lanes green, window network yellow, combiner cyan, path picker
 magenta, regenerator red, residual banks and sample writer dark green, code store, channel estimates and NCO
@@ -19,68 +19,96 @@ banks. The west flank holds the control, the combiner, the regenerator, the code
 channel estimates (north). doc/images/fill.png shows 100 by 50 um of the lanes with the fill on Metal2 to
 Metal5. doc/images/placed.png shows the same run's placement in the same colours.
 
-**Release 1.1, signed off, is commit 8f284e4.** Run `r7` built it as the release is defined: one `make
-signoff` on 8 threads from a clean checkout of that commit, in an empty build folder, with nothing changed
-while it ran (3 hours 28 minutes of flow, then 89 minutes of sign-off beside the own checks). `signoff run
-signoff/orangite_mud.toml --record` gives SIGNOFF PASS (29 checks pass, and lock, frozen, levels, faults and
-record have nothing to judge), with DRC and LVS on the filled GDS, and every own check that make signoff runs
-passes, the density deck and the filled block's timing among them. The release bars (`--release`) on the
-same build give SIGNOFF PASS (30 checks), and `signoff lock` in a working copy of the commit gives LOCK PASS.
-The files that the run wrote into its tree, the two padded timing models and runs/signoff.csv (three figures
-changed in their sixth digit), and the pictures that `make picture` then drew from its build, are committed
-after 8f284e4 with the run's record (runs/r7_release.rst); no source of the build changed. Release 1.1 is
-rebuilt with `git checkout 8f284e4` and `make signoff` in an empty build folder.
+**Release 1.2, signed off, is commit f65653f.** Run `r8` built it from a clean checkout in an empty build
+folder on 12 threads: `make gds views` at commit f7df7a5, which holds the RTL, constraints and flow of the
+release, then `make signoff` at f65653f, which adds only the tests, documents and sign-off configuration
+and rebuilt no stage of the flow (1 hour 39 minutes of flow, then 55 minutes of sign-off beside the own
+checks). `signoff run signoff/orangite_mud.toml --record` gives SIGNOFF PASS (29 checks pass, and lock,
+frozen, levels, faults and record have nothing to judge), with DRC and LVS on the filled GDS, and every own
+check that make signoff runs passes. The release bars (`--release`) on the same build give SIGNOFF PASS (30
+checks), and `signoff lock` gives LOCK PASS. The files that the run wrote into its tree (the padded timing
+models, the SDC view and runs/signoff.csv) and the pictures are committed after f65653f with the run's record
+(runs/r8_release.rst). Release 1.2 is rebuilt with `git checkout f65653f` and `make signoff THREADS=12` in an
+empty build folder.
 
 | release | commit | run | what it is |
 |---|---|---|---|
 | 1.0 | e060eab | `r5` | signed off without fill |
 | 1.1 | 8f284e4 | `r7` | signed off: the same RTL and outline, with metal fill on Metal1 to Metal5 and TopMetal1 and Activ fill, closed with the fill in its timing (extracted as metal of VSS), estimates fitted to the filled block's extraction, and timing models padded to the block's own slack |
+| 1.2 | f65653f | `r8` | signed off: release 1.1's outline, flow and fill on the repaired RTL (the APB side reads the core reset through a synchronizer, and a user's four paths share one Doppler step) |
 
-Release 1.0 is commit e060eab, built by run `r5` (runs/r5_release.rst). Its block holds no fill, and the
-kit's density deck fails its minimums on it. It is rebuilt with `git checkout e060eab` and `make signoff` in
-an empty build folder, and its own README, targets table and views are those of that commit.
+Earlier releases are rebuilt with `git checkout COMMIT` and `make signoff` in an empty build folder, and
+their own README, targets table and views are those of their commits. Release 1.0 (run `r5`) holds no fill,
+and the kit's density deck fails its minimums on it. Releases 1.0 and 1.1 carry the two RTL faults that
+release 1.2 repairs (runs/b4_rtl_repairs.rst).
 
 The RTL is frozen at 6 lanes, and so is the outline: a die of 3,600.48 by 1,047.06 um (3.77 mm2) around a
 core of 3,580.32 by 1,024.38 um (doc/spec.rst, Floorplan). Every cell is timed with the kit's standard-cell
 Liberty (revision 0.1.4), in the flow, in sign-off and in the hand-off models, which views/ holds for the chip
 (doc/integration.rst).
 
-## Targets and results, release 1.1
+## Targets and results, release 1.2
 
-Every figure is run `r7`'s. OpenRCX, which both the flow and sign-off extract with, ignores fill, so
+Every figure is run `r8`'s. OpenRCX, which both the flow and sign-off extract with, ignores fill, so
 sign-off's timing is the block's without fill; `make check-fill` times the filled block, with the fill
 extracted as metal of VSS (a bound on its load), against the same targets. Both are given where they differ.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, kit Liberty 0.1.4 | setup met in `func`: with the fill WNS +0.133 ns at slow, +2.395 ns at typical, +3.331 ns at fast; without it +0.348, +2.495, +3.389 ns. In `shift` +12.37 ns at slow with the fill (a recovery check). TNS 0 | `r7` check-fill; sign-off |
-| hold, slow and fast | met | met, alike in both modes: with the fill +0.139 ns at slow, +0.094 ns at typical, +0.051 ns at fast; without it +0.114, +0.080, +0.041 ns. TNS 0 | `r7` check-fill; sign-off |
-| window path group | met with no exception | +0.654 ns with the fill (u_window.gen_order[2].even_lower_q to lane 5); the block's worst setup path with the fill, +0.133 ns, is a clock-gating check at the path picker's gate | `r7`, scripts/window_slack.tcl |
-| clock skew | 0.6 ns over every clk sink, along the strip | met at every corner: 0.387 ns at slow over all sinks (west 0.338, middle 0.353, east 0.301 ns), 0.228 ns at typical (0.203, 0.212, 0.206), 0.169 ns at fast (0.139, 0.163, 0.146); alike in both modes | `r7`, scripts/clock_skew.tcl |
-| clock insertion delay | as low as the skew allows | 2.949 to 3.336 ns at slow (mean 3.117), 1.892 to 2.120 ns at typical, 1.301 to 1.470 ns at fast | `r7`, scripts/clock_skew.tcl |
-| electrical | Liberty and SDC slew, capacitance, fan-out 8 | no violation at any corner, with or without the fill; every switching port buffered at its pin from placement on | `r7` sign-off; check-fill |
-| port budgets | the interface's input and output delays | met in both modes; after routing, with the fill, least setup slack 0.642 ns and hold 0.448 ns at slow, hold 0.098 ns at fast | `r7`, scripts/port_slack.tcl and sign-off |
-| static IR drop | 3% per rail | VDD 0.066% (0.789 mV), VSS 0.075% (0.897 mV), fed at 235 and 240 crossings | `r7` sign-off |
-| power | with the workload's activity | 80.32 mW at typical | `r7` sign-off |
-| routing | Metal1 to Metal5, clean | no overflow, no router marker, no antenna, nothing on TopMetal2 | `r7` |
-| DRC and LVS | clean, no waiver | DRC clean on the kit's deck with its extra rules, on the filled GDS (SRAMs as black boxes); LVS clean, 12 of 12, on the filled GDS | `r7` sign-off |
-| density | the kit's density rules on the block's layers | every minimum, window, maximum and slit rule met on Activ, GatPoly, Metal1 to Metal5 and TopMetal1: Activ 36.41%, GatPoly 23.61%, Metal1 to Metal5 36.07 to 48.68%, TopMetal1 50.07%. TopMetal2 is the chip's | `r7`, make density |
-| scan | 9 chains, none mixing clocks | 8 clk chains of 883 or 884 flops, 1 pclk chain of 87; shift check passes | `r7`, scripts/check_scan.py |
-| equivalence | final netlist equal to synthesis and RTL | passes (equiv, rtl) | `r7` sign-off |
+| core clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, kit Liberty 0.1.4 | setup met in `func`: with the fill WNS +0.205 ns at slow, +2.449 ns at typical, +3.366 ns at fast; without it +0.267, +2.648, +3.477 ns. In `shift` +12.51 ns at slow with the fill (a recovery check). TNS 0 | `r8` check-fill; sign-off |
+| hold, slow and fast | met | met, alike in both modes: with the fill +0.173 ns at slow, +0.104 ns at typical, +0.048 ns at fast; without it +0.134, +0.085, +0.006 ns (fast: the picker's step register to the channel-estimate SRAM, after 0.05 ns of hold uncertainty and the 5% derates). TNS 0 | `r8` check-fill; sign-off |
+| window path group | met with no exception | +0.418 ns with the fill (u_window.gen_order[0].even_lower_q to lane 5) | `r8`, scripts/window_slack.tcl |
+| clock skew | 0.6 ns over every clk sink, along the strip | met at every corner: 0.452 ns at slow over all sinks (west 0.335, middle 0.439, east 0.451 ns), 0.309 ns at typical (0.212, 0.293, 0.305), 0.223 ns at fast (0.173, 0.203, 0.218); alike in both modes | `r8`, scripts/clock_skew.tcl |
+| clock insertion delay | as low as the skew allows | 2.793 to 3.245 ns at slow (mean 2.975), 1.777 to 2.086 ns at typical, 1.206 to 1.429 ns at fast | `r8`, scripts/clock_skew.tcl |
+| electrical | Liberty and SDC slew, capacitance, fan-out 8 | no violation at any corner, with or without the fill; every switching port buffered at its pin from placement on | `r8` sign-off; check-fill |
+| port budgets | the interface's input and output delays | met in both modes; after routing, with the fill, least setup slack 0.813 ns and hold 0.218 ns at slow, hold 0.064 ns at fast (APB inputs) | `r8`, scripts/port_slack.tcl and sign-off |
+| static IR drop | 3% per rail | VDD 0.054% (0.652 mV), VSS 0.062% (0.742 mV), fed at 235 and 240 crossings | `r8` sign-off |
+| power | with the workload's activity | 79.22 mW at typical | `r8` sign-off |
+| routing | Metal1 to Metal5, clean | no overflow, no router marker, no antenna, nothing on TopMetal2 | `r8` |
+| DRC and LVS | clean, no waiver | DRC clean on the kit's deck with its extra rules, on the filled GDS (SRAMs as black boxes); LVS clean, 12 of 12, on the filled GDS | `r8` sign-off |
+| density | the kit's density rules on the block's layers | every minimum, window, maximum and slit rule met on Activ, GatPoly, Metal1 to Metal5 and TopMetal1: Activ 36.39%, GatPoly 23.61%, Metal1 to Metal5 36.19 to 48.53%, TopMetal1 50.07%. TopMetal2 is the chip's | `r8`, make density |
+| scan | 9 chains, none mixing clocks | 8 clk chains of 883 or 884 flops, 1 pclk chain of 86; shift check passes | `r8`, scripts/check_scan.py |
+| equivalence | final netlist equal to synthesis and RTL | passes (equiv, rtl) | `r8` sign-off |
 | search time, 6 lanes | at most 2,806 cycles | 2,798 cycles (`FIGURE search_cycles`), in every frame | bench |
 | frame time, 4 users | about 47,000 cycles | 46,903 cycles (`FIGURE frame_cycles`) | bench `workload` |
-| soft symbols | bit-exact with the model on a two-frame run with 4 users | all 12 bench runs pass | `r7` sign-off |
-| coverage | 90% of lines and branches | 100% of lines (977) and branches (373) | signoff `coverage` |
+| soft symbols | bit-exact with the model on a two-frame run with 4 users | all 12 bench runs pass | `r8` sign-off |
+| coverage | 90% of lines and branches | 100% of lines (977) and branches (376) | signoff `coverage` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 19 of 20; the 4 survivors change nothing at the ports (runs/b3_survivors.rst) | signoff `mutants` |
-| placed cells | about 31,000 (locked ceiling 62,000) | 41,114 after synthesis (sign-off's `synth_cells`), 50,476 routed with the tree, repair buffers and antenna diodes, filler cells not counted | `r7` |
-| utilization | 46% at the start | 45.9% at the floorplan, 54% routed with the tree, repairs and diodes | `r7` |
-| hand-off views | LEF, models at slow and fast, SDC, rebuilt | views/, held to a fresh build by sign-off's `rebuilt`; the models padded to the block's own slack, and make check-views passes | `r7` |
+| placed cells | about 31,000 (locked ceiling 62,000) | 41,188 after synthesis (sign-off's `synth_cells`), 50,480 routed with the tree, repair buffers and antenna diodes, filler cells and macros not counted | `r8` |
+| utilization | 46% at the start | 45.9% at the floorplan, 54% routed with the tree, repairs and diodes | `r8` |
+| hand-off views | LEF, models at slow and fast, SDC, rebuilt | views/, held to a fresh build by sign-off's `rebuilt`; the models padded to the block's own slack, and make check-views passes | `r8` |
 | residual read-modify-write | at most 6 cycles, odd | 5 cycles by construction, RTL assertion on the hazard | RTL |
 | control outputs after reset | never unknown | no unknown value in the four-state run | scripts/own_bench.sh four_state |
+| core reset meeting a waiting APB write | the interface's reset rows | the write ends with apb_slverr and is lost, every later access is served, and the request never stands without an access waiting, with the request held over the reset edge | scripts/own_bench.sh reset_race |
 
-## What release 1.1 changed
+## What release 1.2 changed
 
-Release 1.1 keeps release 1.0's RTL and outline and changes the back end (runs/r6_fill.rst for the first
+Release 1.2 repairs two faults of the RTL and keeps release 1.1's outline, flow and fill (runs/b4_rtl_repairs.rst
+for the faults and their tests, runs/r8_release.rst for the release run). The APB side read the core reset
+from a reset synchronizer whose output fell asynchronously to `pclk`, so its registers could take different
+samples of one edge, and a core reset meeting a waiting access could leave the request set, replay the failed
+write after the reset and hang the bus. It now reads `rst_n` through a two-stage synchronizer on `pclk`, and
+its request is the waiting register itself. The APB side therefore learns of a core reset two `pclk` edges
+later than before, and a fall of `rst_n` in the last three `pclk` cycles of an access may let it complete
+normally (the interface specification, Resets meeting requests). The path picker took the live Doppler step
+in each of a user's four channel-estimate writes, so a DOPPLER write during the search could split the user's
+paths between two steps; it now takes the step once, with the first path.
+
+| figure, slow corner unless marked | r7, release 1.1 | r8, release 1.2 |
+|---|---|---|
+| setup WNS, `func`, with the fill / sign-off | +0.133 / +0.348 ns | +0.205 / +0.267 ns |
+| hold WNS at fast, with the fill / sign-off | +0.051 / +0.041 ns | +0.048 / +0.006 ns |
+| window group | +0.654 ns | +0.418 ns |
+| clock skew over all sinks, slow / typical / fast | 0.387 / 0.228 / 0.169 ns | 0.452 / 0.309 / 0.223 ns |
+| port budgets, least setup and hold slack at slow, hold at fast | 0.642, 0.448, 0.098 ns | 0.813, 0.218, 0.064 ns |
+| static IR drop, VDD / VSS | 0.066% / 0.075% | 0.054% / 0.062% |
+| power at typical | 80.32 mW | 79.22 mW |
+| cells after synthesis | 41,114 | 41,188 |
+| flow time | 3 h 28 min on 8 threads | 1 h 39 min on 12 threads |
+
+## Fill and back end, since release 1.1
+
+Release 1.1 kept release 1.0's RTL and outline and changed the back end (runs/r6_fill.rst for the first
 whole flow of it, runs/r7_release.rst for the release run).
 
 Metal fill is made by OpenROAD's `density_fill` after the first repair round and made again after each later
@@ -124,21 +152,28 @@ clock-gating checks (scripts/pad_model.tcl), and `make check-views` fails where 
 r5's figures are sign-off's, on the block without fill; r7's are the final stage and the own checks, with the
 fill.
 
-These weaknesses of release 1.1 are known. OpenRCX has no model of floating fill, so the fill is timed as
-metal of VSS, a pessimistic bound, and sign-off's own timing leaves the fill out. The metal fill keeps no
-distance to the die's outline, so the chip must keep each layer's filler spacing from the block's edge
-(doc/integration.rst, Fill). The global-route estimates still overestimate short nets, and the second
-reading of the SPEF in each repair round gives split clock nets their whole old wire (a pessimistic figure
-for a few leaf nets). The fast model's `smp_ready` shows 2.4 ns less setup slack than the block, untraced
-and on the safe side. Synthesis is not repeatable byte for byte: r7's netlist gave 9 constant buffers'
-outputs in another order than r6's (runs/r7_release.rst). The setup margin with the fill is 0.133 ns at slow,
-on a clock gate's enable. The skew is met by buffers ahead of the early clock gates, added on the routed
-block, rather than by the tree builder. The clock tree is the tree builder's H-tree and not the eight-tap
-trunk of the architecture. The bench sees the pass lengths only through SEARCH_CYCLES, which it holds to the
-exact 2,798 cycles. The grid check finds each rail's vias on Metal1 and does not follow each stack up to
-TopMetal1. The SRAMs are black boxes in DRC and LVS. The feed points for the drop check are written by `make
-power-sources` and not by the flow, so a grid change needs that target run by hand. Placed cells are 50,476
-against the planned 31,000, inside the locked ceiling of 62,000.
+## Known weaknesses of release 1.2
+
+OpenRCX has no model of floating fill, so the fill is timed as metal of VSS, a pessimistic bound, and
+sign-off's own timing leaves the fill out. The flow repairs hold on the filled extraction, so sign-off's hold
+slack without the fill is thin at one endpoint: +0.006 ns at fast, from the picker's step register to the
+channel-estimate SRAM's data input (+0.029 ns next), met after the SDC's 0.05 ns of hold uncertainty and the
+5% derates. The metal fill keeps no distance to the die's outline, so the chip must keep each layer's filler
+spacing from the block's edge (doc/integration.rst, Fill). The global-route estimates still overestimate
+short nets, and the second reading of the SPEF in each repair round gives split clock nets their whole old
+wire (a pessimistic figure for a few leaf nets). The fast model's `smp_ready` shows 2.2 ns less setup slack
+than the block, untraced and on the safe side. Synthesis is not repeatable byte for byte (runs/r7_release.rst).
+The skew is met by buffers ahead of the early clock gates, added on the routed block, rather than by the tree
+builder, and the clock tree is the tree builder's H-tree and not the eight-tap trunk of the architecture. The
+bench sees the pass lengths only through SEARCH_CYCLES, which it holds to the exact 2,798 cycles, and its
+Doppler sweep is placed by that timing, so it fails rather than passes if the picker's timing moves. The reset
+race is simulated on the RTL only, by forcing the request, and no check judges the synchronizers' pulse width
+or reconvergence. A user more than about 10 dB below a stronger one can lose its paths, because the search
+runs before any cancellation (the specification, Frame sequence). The grid check finds each rail's vias on
+Metal1 and does not follow each stack up to TopMetal1. The SRAMs are black boxes in DRC and LVS. The feed
+points for the drop check are written by `make power-sources` and not by the flow, so a grid change needs
+that target run by hand. Placed cells are 50,480 against the planned 31,000, inside the locked ceiling of
+62,000.
 
 ## Building and testing
 
