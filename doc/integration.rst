@@ -9,8 +9,7 @@ were made and tried.
 These notes are those of release 1.2, commit f65653f as run r8 built it from a clean checkout: the repaired
 RTL in release 1.1's outline, closed with its fill. Its figures and the committed views are r8's. Releases 1.0
 (commit e060eab, run r5, without fill) and 1.1 (commit 8f284e4, run r7) have their own notes and views at
-their commits. Figures
-from other runs name their run, such as r2, the earlier 8-lane build.
+their commits. Figures from other runs name their run, such as r2, the earlier 8-lane build.
 
 Outline and pins
 ----------------
@@ -53,24 +52,27 @@ no further. The insertion delay from the pin to the registers and SRAM clock pin
 ========  ======  ========================  =================================================
 clock     corner  timing models             skew script (make clock-skew)
 ========  ======  ========================  =================================================
-``clk``   slow    2.330 to 2.754 ns         2.949 to 3.336 ns, mean 3.117 ns
-``clk``   fast    1.086 to 1.288 ns         1.301 to 1.470 ns, mean 1.365 ns
-``pclk``  slow    0.668 to 0.768 ns         not measured
-``pclk``  fast    0.305 to 0.356 ns         not measured
+``clk``   slow    2.182 to 2.670 ns         2.793 to 3.245 ns, mean 2.975 ns
+``clk``   fast    0.996 to 1.245 ns         1.206 to 1.429 ns, mean 1.294 ns
+``pclk``  slow    0.701 to 0.745 ns         not measured
+``pclk``  fast    0.313 to 0.377 ns         not measured
 ========  ======  ========================  =================================================
 
 The models carry the delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at the clock pin,
 without derates and for an ideal edge at the pin. The skew script drives the pin from a ``sg13g2_buf_4``, as
-the block's constraints do, and applies the 5% late derate to every sink. That driver adds 0.35 ns at slow
-into the pin, and its slower edge makes the first clock buffer about 0.06 ns slower still,
-which the models cannot show.
+the block's constraints do, and applies the 5% late derate to every sink. That driver adds 0.34 ns at slow
+into the pin, and its slower edge makes the tree 0.07 to 0.08 ns slower still at slow, which the models
+cannot show: with the driver's delay and the derates added, the models give 2.399 to 3.163 ns against the
+skew script's 2.467 to 3.245 ns (each with the early derate on the earliest sink, r8's ``make check-views``).
+At fast they agree within 0.006 ns (1.060 to 1.432 ns against 1.054 to 1.429 ns).
 
 The port budgets below count from the mean arrival of the clock at the block's registers, not from the pin.
 The chip's tree must therefore reach the block's ``clk`` pin earlier than the registers of the front end and
 the modem controller that exchange the sample stream and the soft symbols with the block, by the block's own
-insertion delay. That lead is 2.89 ns at slow and 1.31 ns at fast, as the views check places the neighbours. For
-``pclk`` the lead over the APB master's registers is 0.87 ns at slow and 0.39 ns at fast. The block's
-delay falls by about 1.5 ns from slow to fast, so the chip's extra delay to the neighbours must be made of
+insertion delay. That lead is 2.769 ns at slow and 1.240 ns at fast, as the views check places the
+neighbours: the driver's delay into the pin and the middle of the model's insertion delay. For ``pclk`` the
+lead over the APB master's registers is 0.873 ns at slow and 0.402 ns at fast. The ``clk`` lead
+falls by 1.53 ns from slow to fast, so the chip's extra delay to the neighbours must be made of
 buffers that scale with the corner as the block's do, not of wire alone. Whatever skew the chip's tree
 leaves between the block's pin and those neighbours counts against the budgets.
 
@@ -93,14 +95,16 @@ Scan
 ----
 
 The block has full scan in 9 chains, stitched by location after placement. Chains 0 to 7 are on ``clk`` and
-chain 8 on ``pclk``, and no chain mixes clocks.
+chain 8 on ``pclk``, and no chain mixes clocks. The lengths are those of release 1.2's netlist, as
+``make check-scan`` reports them for r8. The chains are stitched again in every build, so another build's
+chains may differ by a flop, and a tester's patterns belong to one netlist.
 
 ===============  ========  ===============
 chains           clock     length
 ===============  ========  ===============
-0, 3, 4, 6, 7    ``clk``   884 flops
-1, 2, 5          ``clk``   883 flops
-8                ``pclk``  87 flops
+0, 2, 5          ``clk``   883 flops
+1, 3, 4, 6, 7    ``clk``   884 flops
+8                ``pclk``  86 flops
 ===============  ========  ===============
 
 In the functional mode ``test_mode`` and ``scan_en`` must be held low. For a test, ``test_mode`` is held high
@@ -263,7 +267,7 @@ The models and the SDC are written from the libraries that sign-off reads: the k
 revision 0.1.4, and the kit's SRAM views (characterized at -55 C for the fast corner). The SDC names
 registers inside the block as the references of its budgets, so it records the budgets and serves the
 block's own timing, and the chip times the block through the models. The committed views are run r8's:
-its abstract equals the one committed since run r4 word for word, its SDC differs from r7's only in the
+its abstract equals the one committed since run r3 word for word, its SDC differs from r7's only in the
 registers whose clock pins the budgets count from (the registers nearest each clock's mean arrival), and
 its padded models replaced r7's.
 
@@ -272,7 +276,7 @@ Timing models
 
 ``write_timing_model`` times the block without its 5% derates and leaves out the clock-gating checks, so its
 arcs alone show the chip more slack at the inputs than the block has. At the slow corner the sample inputs,
-for example, would keep 0.832 ns of setup slack against the block's own 0.583 ns, because the block's worst
+for example, would keep 1.089 ns of setup slack against the block's own 0.813 ns, because the block's worst
 path from them ends at a clock gate's enable. ``make views`` therefore pads each model in its own corner's
 session, in three steps:
 
@@ -421,16 +425,22 @@ On r6 to r8 the fast model's ``smp_ready`` shows 2.2 to 2.4 ns less setup slack 
 traced; the model errs on the safe side there.
 
 The unpadded models' extra slack at the inputs comes from the derates they leave out and from the clock gates:
-the block's worst setup paths from the sample inputs and from the APB inputs end at a clock gate's enable
-(``u_writer.gen_slot[2].u_slot_gate`` at slow, ``u_apb.u_hold_gate``). With the derates taken out of a copy of
+in r8 the block's worst setup paths from the sample inputs and from the APB inputs end at a clock gate's
+enable at both corners (``u_writer.gen_slot[2].u_slot_gate`` and ``u_apb.u_hold_gate``). In r8's padding step
+(``make views``), each input group's worst slack in the unpadded models exceeded the block's by up to
+0.276 ns for setup and 0.245 ns for hold, and at the APB outputs the hold slack by 4 ps (slow) and 3 ps
+(fast). The padded models show the block's own slack wherever the unpadded ones showed more. Where the
+unpadded ones showed less, as at the symbol outputs and at ``smp_ready`` at slow, the padded ones do as well.
+The chip can therefore spend the models' slack as it stands, provided it holds the neighbours to the budgets.
+
+Two findings come from run r5 and were not repeated on r8. With the derates taken out of a copy of
 constraints/func.sdc, the block's hold slack at the inputs came within 0.04 ns of the unpadded models' at both
-corners. At ``apb_rdata[22]`` they also showed 8 ps (slow) and 6 ps (fast) more hold slack than the block. The
-padded models show the block's own slack wherever the unpadded ones showed more. Where the unpadded ones
-showed less, as at the symbol outputs, the padded ones do as well. ``smp_ready`` loses 7 ps of setup slack at
-slow and 2 ps at fast, because its padding at the table's lightest load is interpolated up to the budget's
-10 fF. The chip can therefore spend the models' slack as it stands, provided it holds the neighbours to the
-budgets. ``make check-ports`` fails where a group misses setup or hold. With the sample inputs' maximum delay
-raised from 3.5 to 4.2 ns in a copy of the constraints, it stops at slow with
+corners. ``smp_ready`` lost 7 ps of setup slack to the padding at slow and 2 ps at fast, because its padding at
+the table's lightest load is interpolated up to the budget's 10 fF; in r8 its padded setup slack at slow,
+3.377 ns, is the unpadded model's.
+
+``make check-ports`` fails where a group misses setup or hold. On r5, with the sample inputs' maximum delay
+raised from 3.5 to 4.2 ns in a copy of the constraints, it stopped at slow with
 ``port_slack: FAIL, slow sample_inputs: setup slack -0.117 ns``.
 
 What was not checked
